@@ -388,10 +388,23 @@ Failed reads
 ~~~~~~~~~~~~
 
 A read that matches no window, or matches the CQ window, gets Status Unsupported Request.
-A read through a data window whose walk fails (see List walk) gets Status Completer Abort.
-A failed read is answered by one Cpl beat with Length 0, ``tx_tkeep`` 0, Byte Count equal
-to the byte count of the whole read and Lower Address F[6:0]. It takes one TX slot, the
-same as one CplD beat.
+A read through a data window gets Status Completer Abort when its walk fails (see List
+walk): no data entry holds its first byte, or a byte of the read lies past the end of its
+run. A read that fails at its first chunk is answered by one Cpl beat with Length 0,
+``tx_tkeep`` 0, Byte Count equal to the byte count of the whole read and Lower Address
+F[6:0]. It takes one TX slot, the same as one CplD beat.
+
+When the first byte past the end of the run lies in chunk k of the read, with k of 1 or
+more, chunks 0 to k - 1 leave as CplD beats exactly as for a read that succeeds. Chunk k is
+answered by one Cpl beat with Status Completer Abort, Length 0, ``tx_tkeep`` 0, Byte Count
+equal to the byte count of the read less the bytes of the earlier beats, and Lower Address
+0x00. That beat ends the read, and no later completion carries its tag. The completions
+thus keep the 64-byte completion boundary up to the failure.
+
+For example, with one SGL data block from 0x1000 to 0x1123 and no entry that continues it,
+a read of 512 bytes at 0x1000 fails at byte 0x1124, which lies in chunk 4 (0x1100 to
+0x113F). Chunks 0 to 3 leave as CplD beats with Byte Counts 512, 448, 384 and 320, followed
+by one Cpl beat with Completer Abort, Byte Count 256 and Lower Address 0x00.
 
 Worked example
 ~~~~~~~~~~~~~~
@@ -760,18 +773,72 @@ After line L the list continues at the first rule that applies:
 Payload line mapping
 ~~~~~~~~~~~~~~~~~~~~
 
-Entry e with address a and length n touches lines(e) = ((a + n - 1)[13:6] - a[13:6] + 1)
-modulo 256 lines. Its data starts at PAYLOAD bank line ``PAYLOAD_BASE`` + P(e), where P(e)
-is the sum of lines() of every earlier data entry, modulo 256. Host byte X of entry e is
-payload byte X[5:0] of line ``PAYLOAD_BASE`` + P(e) + (X[13:6] - a[13:6]), modulo 256.
-Address bits 5 to 0 are kept, so one host chunk of 64 bytes is one payload line.
+Entry e with address a(e) and length n(e) touches lines(e) = ((a + n - 1)[13:6] - a[13:6] +
+1) modulo 256 lines. Entry e continues entry e - 1 when a(e) = a(e - 1) + n(e - 1) in 64-bit
+arithmetic. It shares the last line of entry e - 1 when it continues it and a(e)[5:0] is not
+0, so that the two entries meet inside one 64-byte host line.
+
+The data of entry e starts at PAYLOAD bank line ``PAYLOAD_BASE`` + P(e), modulo 256, where
+P(0) = 0 and P(e) is P(e - 1) + lines(e - 1), less 1 when entry e shares the last line of
+entry e - 1. Host byte X of entry e is payload byte X[5:0] of line ``PAYLOAD_BASE`` + P(e) +
+(X[13:6] - a(e)[13:6]), modulo 256. Address bits 5 to 0 are kept, so one host chunk of 64
+bytes is one payload line. A run of entries that continue each other is laid out as if it
+were one entry that covers their whole host range, and a read that crosses from one entry of
+a run into the next reads consecutive payload lines.
+
+Entries that do not continue each other are mapped as in release 1.0. Every PRP entry ends
+on a page boundary, so a PRP entry that continues the one before it starts on a 64-byte
+boundary and never shares a line: the mapping of PRP lists is unchanged.
+
+The table below gives an SGL list with ``PAYLOAD_BASE`` 0x20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 30 8 8 20
+
+   * - Entry
+     - Host range
+     - Relation to the entry before
+     - lines
+     - P
+     - Payload lines
+   * - 0
+     - 0x1000 to 0x1123
+     -
+     - 5
+     - 0
+     - 0x20 to 0x24
+   * - 1
+     - 0x1124 to 0x13FF
+     - continues, shares line 0x24
+     - 12
+     - 4
+     - 0x24 to 0x2F
+   * - 2
+     - 0x8000 to 0x803F
+     - does not continue
+     - 1
+     - 16
+     - 0x30
+   * - 3
+     - 0x8040 to 0x813F
+     - continues on a line boundary
+     - 4
+     - 17
+     - 0x31 to 0x34
+
+A host that preloads the PAYLOAD bank writes the bytes of each run as one block. In the
+example, line 0x24 holds host bytes 0x1100 to 0x113F, of which 0x1100 to 0x1123 belong to
+entry 0 and 0x1124 to 0x113F to entry 1. Compared with release 1.0, only lists in which an
+entry continues the one before it inside a 64-byte line are laid out differently: from the
+sharing entry on, every entry starts one line lower for each shared line before it.
 
 Cursor and steps
 ~~~~~~~~~~~~~~~~
 
 Each context has a cursor (L, E, P). L is a LIST bank line, E the number of data entries
-before L, and P the payload lines of those entries modulo 256. A register write to the
-context, and reset, set the cursor to (``LIST_HEAD``, 0, 0).
+before L, and P the value P(e) of the first data entry e at or after L. A register write to
+the context, and reset, set the cursor to (``LIST_HEAD``, 0, 0).
 
 A read always resolves with the cursor that every earlier read of its context left, also
 when the earlier read is still in flight. A walk starts at that cursor. A step reads line
@@ -779,28 +846,59 @@ L and compares the first byte A with every data entry e of the line. Entry e hol
 A is at least a and A - a is below n, using 64-bit unsigned arithmetic.
 
 - If an entry holds A, the first such slot is the hit. The read gets the payload line of A
-  by the mapping above, and its chunks read the lines after it. If the byte count is more
-  than n - (A - a), the read runs past its entry and gets Completer Abort.
+  by the mapping above, and its chunks read the lines after it. The read is then completed
+  through its run, as given below.
 - If no entry holds A, the walk takes the next line, advancing E by the data entries of L
-  and P by their lines().
+  and P by their lines, less the lines that they share.
 - When the next line would be the line at which the walk started, or after 256 steps, the
   walk ends with Completer Abort.
-
-After a hit the cursor is left at the hit's line. If the read ends exactly at the end of
-the last data entry of that line, the cursor moves on to the next line by the rules above.
-After a walk that ends without a hit the cursor is unchanged. A read behind the cursor
-therefore walks to the end of the list, wraps to the head and finds its entry from there.
 
 A read resolves to the first entry that holds A from the cursor on. In a list whose entries
 do not overlap, the result does not depend on the cursor, only the number of steps does.
 
+Runs and crossings
+~~~~~~~~~~~~~~~~~~
+
+The run of a read starts at its hit and takes each following data entry that continues the
+one before it, up to the list's last data entry, number ``ENTRY_COUNT`` - 1. A run never
+wraps to the head of the list. The read is completed when its run holds all of its bytes,
+that is, when its end address F + byte count is at most a + n of some entry of the run. Its
+chunks then read consecutive payload lines from the line of F, and it leaves like any other
+read, with byte counts and lower addresses as given in Reads and completions. Otherwise the
+read fails at the first byte past the end of its run, as given in Failed reads.
+
+The walk follows a run through the entries of the hit's line in the same step, at no extra
+cost. When the run reaches the last data entry of the line without holding the whole read,
+and that entry is not the list's last data entry, the walk reads the next line, found by
+the rules of Next line, so a chained segment is followed. This crossing step costs two
+cycles, like any further walk step, and the run goes on with the first data entry of the
+new line if it continues the entry before it. A line without data entries leaves the run
+as it is and the walk reads the line after it. A crossing step that would read the line at
+which the walk started, or the walk's 256th step, ends the run where it stands.
+
+For example, with SGL data blocks 0x1000 to 0x11FF and 0x1200 to 0x13FF in one list line, a
+read of 512 bytes at 0x1100 hits the first block, crosses into the second in the same step
+and leaves as eight CplD beats from consecutive payload lines.
+
+After a walk that found a hit, the cursor is left at the last line that the walk read,
+which is the hit's line unless the read crossed into further lines. If the read ends exactly
+at the end of the last data entry of that line, and that end lies on a 64-byte boundary,
+the cursor moves on to the next line by the rules of Next line. After a walk that ends
+without a hit the cursor is unchanged. A read behind the cursor therefore walks to the end
+of the list, wraps to the head and finds its entry from there.
+
+The cursor does not move on past a line whose last data entry ends inside a 64-byte line,
+because whether the next data entry shares that line is known only once the next line is
+read. The next read of the context in list order then takes one further step.
+
 Completer Abort is returned in these cases:
 
 - no data entry of the list holds A
-- the read runs past the end of its SGL data block. This is a known restriction: the read
-  is not resolved again in the next block, because a read is completed from one payload
-  run, and it gets Completer Abort even when the next block continues it in host memory
-  (blocks 0x1000 to 0x11FF and 0x1200 to 0x13FF, read of 512 bytes at 0x1100)
+- a byte of the read lies past the end of its run, because the next data entry does not
+  continue the run in host memory, or the run ends at the list's last data entry, or the
+  walk's limits end it. This is a restriction of the block: a read is completed from one
+  run of consecutive payload lines, so the bytes past a run are not looked up elsewhere in
+  the list, even when another entry holds them
 - the walk takes 256 steps without a hit, for example in a chain that loops without
   returning to its start
 
@@ -980,7 +1078,9 @@ Latency is counted from the edge that accepts the MRd on RX (edge 0) to the edge
 transfers its first completion beat on TX. Without contention it is 10 edges for a window
 read, a failed read, and a data read that hits in the first step of its walk. Each further
 walk step adds 2 edges, so a read found on the third line read from the cursor transfers
-at edge 14. The later beats of a read transfer on the edges directly after the first.
+at edge 14. A crossing into a further line of the list is a walk step too and adds 2 edges,
+while a crossing between entries of a line already read adds none. The later beats of a read
+transfer on the edges directly after the first.
 
 A walk step reads one 64-byte list line, and a list segment, in the latency rule of 10
 cycles plus 2 per further list segment, is one such line. A PRP list page of 4 KB is
@@ -1022,9 +1122,11 @@ reads, from the SQ, LIST, PAYLOAD and DATA windows, when all of these hold:
    always waiting.
 #. ``tx_tready`` is 1 and the credit checks never fail.
 #. No MWr, configuration write or CQ post arrives during the stream.
-#. Every data read hits in the first step of its walk. This holds when the reads of each
-   context follow its list in order and every list line that a walk reads holds at least
-   one data entry (a line with only a chain descriptor costs a step).
+#. Every data read hits in the first step of its walk and crosses into no further list
+   line. This holds when the reads of each context follow its list in order, every list line
+   that a walk reads holds at least one data entry (a line with only a chain descriptor
+   costs a step), and no read ends at the end of a line's last data entry inside a 64-byte
+   line (see Cursor and steps).
 #. When two reads of one context follow each other on RX with no other read between them,
    the first has at least two chunks. Reads of alternating contexts, or with a window read
    between them, meet this with chunks of any number.
