@@ -32,9 +32,10 @@ fi
 cp -r "$stages" "$work/in/stages"
 
 # Take the scan outputs off a copy of the netlist: they are not in the RTL's function,
-# and the reference drops them too.
-if [ "$scan" = scan ]; then
-  python3 - "$netlist" "$work/in/netlist.v" <<'EOF'
+# and the reference drops them too. A reference that is itself a netlist (the synthesized
+# netlist against which a functional ECO is compared) loses them the same way.
+strip_scan_outputs() {
+  python3 - "$1" "$2" <<'EOF'
 import re
 import sys
 
@@ -46,7 +47,15 @@ text = text[:header.start(1)] + kept + text[header.end(1):]
 text = re.sub(r"^(\s*)output(\s+(\[[^\]]*\]\s*)?\\?scan_out\b)", r"\1wire\2", text, flags=re.M)
 open(sys.argv[2], "w").write(text)
 EOF
-  note="scan_out removed, scan_en held 0"
+}
+if [ "$scan" = scan ]; then
+  strip_scan_outputs "$netlist" "$work/in/netlist.v"
+  if grep -q '^ *output .*scan_out' "$work/in/reference.v"; then
+    strip_scan_outputs "$reference" "$work/in/reference.v"
+    note="scan_out removed from both netlists, scan_en held 0"
+  else
+    note="scan_out removed, scan_en held 0"
+  fi
 else
   cp "$netlist" "$work/in/netlist.v"
   note="functional netlist"
