@@ -849,7 +849,11 @@ A is at least a and A - a is below n, using 64-bit unsigned arithmetic.
   by the mapping above, and its chunks read the lines after it. The read is then completed
   through its run, as given below.
 - If no entry holds A, the walk takes the next line, advancing E by the data entries of L
-  and P by their lines, less the lines that they share.
+  and P by their lines, less the lines that they share. The walk carries the end a + n of
+  the last data entry that it has read, so that in the next line it can tell whether the
+  first data entry continues that entry and shares its line, and then takes one line off
+  that entry's P. The first step of a walk carries no end, because the cursor's P already
+  counts that share, and neither does the step after the wrap to the head.
 - When the next line would be the line at which the walk started, or after 256 steps, the
   walk ends with Completer Abort.
 
@@ -873,8 +877,10 @@ and that entry is not the list's last data entry, the walk reads the next line, 
 the rules of Next line, so a chained segment is followed. This crossing step costs two
 cycles, like any further walk step, and the run goes on with the first data entry of the
 new line if it continues the entry before it. A line without data entries leaves the run
-as it is and the walk reads the line after it. A crossing step that would read the line at
-which the walk started, or the walk's 256th step, ends the run where it stands.
+as it is and the walk reads the line after it. The limits of the search do not apply to
+crossing steps, so a run may cross into the line at which the walk started. A run takes at
+most 255 crossing steps, counted from the hit, and ends where it stands when it would need
+another. A list that does not come back to a line it has passed never reaches that limit.
 
 For example, with SGL data blocks 0x1000 to 0x11FF and 0x1200 to 0x13FF in one list line, a
 read of 512 bytes at 0x1100 hits the first block, crosses into the second in the same step
@@ -884,8 +890,9 @@ After a walk that found a hit, the cursor is left at the last line that the walk
 which is the hit's line unless the read crossed into further lines. If the read ends exactly
 at the end of the last data entry of that line, and that end lies on a 64-byte boundary,
 the cursor moves on to the next line by the rules of Next line. After a walk that ends
-without a hit the cursor is unchanged. A read behind the cursor therefore walks to the end
-of the list, wraps to the head and finds its entry from there.
+without a hit, and after a run that the crossing limit ends, the cursor is unchanged. A read
+behind the cursor therefore walks to the end of the list, wraps to the head and finds its
+entry from there.
 
 The cursor does not move on past a line whose last data entry ends inside a 64-byte line,
 because whether the next data entry shares that line is known only once the next line is
@@ -896,7 +903,7 @@ Completer Abort is returned in these cases:
 - no data entry of the list holds A
 - a byte of the read lies past the end of its run, because the next data entry does not
   continue the run in host memory, or the run ends at the list's last data entry, or the
-  walk's limits end it. This is a restriction of the block: a read is completed from one
+  crossing limit ends it. This is a restriction of the block: a read is completed from one
   run of consecutive payload lines, so the bytes past a run are not looked up elsewhere in
   the list, even when another entry holds them
 - the walk takes 256 steps without a hit, for example in a chain that loops without
@@ -1056,6 +1063,10 @@ resource.
        ``tx_tready`` held at 0 from before the first read, and a stream of reads offered
        on RX, the block accepts at least 512 and at most 529 reads, after which
        ``rx_tready`` stays 0 until TX moves. Every accepted read is then answered in full.
+       Of the reads that fail after their first chunk (see Failed reads), at most four wait
+       for bank issue at once. While three or more of them wait, the block takes no further
+       read of any kind until one has issued its Completer Abort beat, so a stream of such
+       reads is held to fewer than 512.
    * - Doorbell and completion beats
      - The doorbell's place between reads is free, and it never falls between two beats of
        one read. The two use separate credit types.
@@ -1125,8 +1136,8 @@ reads, from the SQ, LIST, PAYLOAD and DATA windows, when all of these hold:
 #. Every data read hits in the first step of its walk and crosses into no further list
    line. This holds when the reads of each context follow its list in order, every list line
    that a walk reads holds at least one data entry (a line with only a chain descriptor
-   costs a step), and no read ends at the end of a line's last data entry inside a 64-byte
-   line (see Cursor and steps).
+   costs a step), and the last data entry of every list line ends on a 64-byte boundary
+   (see Cursor and steps).
 #. When two reads of one context follow each other on RX with no other read between them,
    the first has at least two chunks. Reads of alternating contexts, or with a window read
    between them, meet this with chunks of any number.

@@ -128,8 +128,8 @@ registered at that edge.
        reads pass as requests.
    * - 3
      - Walk resolve
-     - LIST data in, and per slot the hit, overrun and end bits and the candidate payload
-       line, with the next line, registered
+     - LIST data in, and per slot the hit, overrun and end bits, the run bits and the
+       candidate payload line, with the next line, registered
    * - 4
      - Bank issue
      - First-hit select, cursor update, read to the head register, prefetch queue or
@@ -185,17 +185,43 @@ payload line. Each candidate is one sum of nine 8-bit rows in a carry-save tree:
 ``PAYLOAD_BASE + P + A[13:6]`` with a constant, which is added from the stage registers
 while the macro is read, the line counts of the earlier entries, and the inverted start line
 of the slot. The next line (the head after the list's last entry, the chain line, or L + 1)
-and whether it is the walk's start line are formed beside it. Everything is registered at
-edge 3.
+and whether it is the walk's start line are formed beside it.
+
+For SGL lines the resolve cycle also follows runs of data blocks. It forms each block's end,
+address plus length in 64 bits, and compares each data block's address with the end of the
+data block before it in list order: the one before it in the line, past any skipped slot,
+or for the line's first data block the end carried from the steps before. The resolve
+registers carry that end and a valid bit from one step to the next. A walk's first step has
+no carried end, because the cursor's P already counts the first block's shared line, and
+neither has the step after a wrap to the head. Per slot the cycle registers whether the
+block continues the one before it, whether it shares that block's last line, whether it
+holds the read's end, and whether it holds the read's end or ends past the read's first
+chunk. For a hit in each slot, and for a run carried into the line, it registers whether the
+run crosses into the next line: every data block from the run's start on continues it and
+ends before the read does, the line does not hold the list's last data block, and the run
+has crossing steps left. Bits 12 to 6 of the end of each possible last block of a run are
+registered for a failed read. Everything is registered at edge 3.
 
 In the cycle after edge 3 the first hit is chosen by a tree of two-way selects that
-registered bits steer, and the result (bank and line, or a failed read with Completer
-Abort) goes to the tag tracker with no further register. The cursor is written at edge 4,
-and moves on to the next line only when the read ends exactly at the end of the line's last
-data entry. A read that needs a further step drives the next LIST line in this cycle and
-repeats edges 2 and 3, so each further list line costs two edges. A read behind it, or
-behind a resolved read that the tag tracker cannot take yet, is dropped from walk issue and
-issued again from the queue.
+registered bits steer, and the result goes to the tag tracker with no further register.
+Before the tree each SGL candidate is lowered by one for each shared line up to its slot. A
+read is resolved when its run holds its end, or when the run ends before it, at a data block
+that the next one does not continue, at the list's last data block or at the crossing
+limit. A run that ends in the read's first chunk gives a failed read with Completer Abort as
+before, and one that ends later gives a payload read flagged to fail, with the number of the
+chunk that holds the first byte past the run. A read whose run reaches the line's last data
+block without its end drives the next LIST line in this cycle, like a further walk step, and
+keeps its payload line in its queue entry. In that crossing step no hit is sought: the run
+goes on with the line's first data block if it continues the carried end, and a line
+without data blocks leaves it as it is. The search's limits (the start line and 256 steps)
+do not end a run, whose crossing steps are counted from the hit, at most 255. Each further
+list line costs two edges. The cursor is written at edge 4 with the last line that the walk
+read and that line's P, less one when the line's first data block shares the line before
+it, and is not written after a run that the crossing limit ends. It moves on to the next
+line only when the read ends exactly at the end of the line's last data entry, and for SGL
+only when that end lies on a 64-byte boundary. A read behind a read that needs a further
+step, or behind a resolved read that the tag tracker cannot take yet, is dropped from walk
+issue and issued again from the queue.
 
 A read must step from the cursor that every earlier read of its context left. A data read
 whose context has a read in walk issue waits one cycle, then takes the cursor forwarded
@@ -203,15 +229,18 @@ from walk resolve. While an earlier read of the context is still walking, the la
 waits until the walk ends.
 
 For PRP lines the page size comes from the context's page shift, and the chain slot is
-recognised from the line number and the remaining entry count. For SGL lines the first
-chain descriptor cuts the line. A walk ends with Completer Abort when it comes back to its
-start line or has taken 256 steps, so a looping chain cannot hold the walker. A read that
-runs past its SGL data block is aborted rather than resolved again, because a ring entry has
-room for one payload line and no piece length. This holds even when the next block
-continues it in host memory, and it is stated as a known restriction. Chain addresses and
-``LIST_HEAD`` point at whole 64-byte lines, and a step always compares from slot 0. The
-formats of list lines, the payload line mapping and the Completer Abort cases are given in
-the interface document, section List walk.
+recognised from the line number and the remaining entry count. A PRP read never runs past
+its entry, so an overrun is a failed read as before. For SGL lines the first chain
+descriptor cuts the line. A search ends with Completer Abort when it comes back to its start
+line or has taken 256 steps, so a looping chain cannot hold the walker, and a run ends after
+255 crossing steps for the same reason. A run is laid out in consecutive payload lines, so a
+read across continuing blocks needs one payload line in its ring entry, and the bytes past a
+run are not looked up elsewhere in the list. Chain addresses and ``LIST_HEAD`` point at whole
+64-byte lines, and a step always compares from slot 0. Every context field that the walker
+selects by a context number reads as 0 for numbers of ``N_CONTEXTS`` and above, and
+assertions check that no such number enters the walker. The formats of list lines, the
+payload line mapping, runs and the Completer Abort cases are given in the interface
+document, section List walk.
 
 A configuration write to the registers takes effect when it leaves the classifier, in RX
 order, and does not wait for earlier walks. The context's cursor is set to its head one
@@ -225,10 +254,10 @@ Bank issue stands in the tag tracker. The read being issued is held in a head re
 which keeps the next chunk's line, the remaining span and the next lower-address bit. A
 prefetch queue of three entries stands between the head register and the four
 ``fakeregfile_128x64`` macros, which hold a ring of 512 entries, slot s in file s mod 4 at
-row s / 4. The entry is 61 bits: the requester ID (16), the 10-bit tag, TC (3), the
-attributes IDO, RO and NS (3), the byte count (12, 0 for 4096), F[6:0] (7), the bank (2,
-with 3 for a failed read) and the line (8, with bit 0 giving UR or CA for a failed read).
-Bits 63 to 61 of the file word are written as 0.
+row s / 4. The entry is 62 bits: a flag for a read that fails after its first chunk, the
+requester ID (16), the 10-bit tag, TC (3), the attributes IDO, RO and NS (3), the byte count
+(12, 0 for 4096), F[6:0] (7), the bank (2, with 3 for a failed read) and the line (8, with
+bit 0 giving UR or CA for a failed read). Bits 63 and 62 of the file word are written as 0.
 
 A resolved read takes the first of these places that applies:
 
@@ -238,6 +267,18 @@ A resolved read takes the first of these places that applies:
    register.
 #. The files are empty and the prefetch queue has room: it goes into the prefetch queue.
 #. Otherwise it is registered and written to the files at the next edge.
+
+A read that fails after its first chunk is issued as a payload read up to its failed chunk.
+The walker gives the failed chunk's number k with the read, and bank issue keeps the span
+that the read has left at that chunk, bits 12 to 6 of the first chunk's span less k, in a
+queue of four entries beside the ring, in issue order. When the head read is flagged and its
+remaining span equals the queue's first entry, the chunk issues as a failed beat with
+Completer Abort, the remaining span as its byte count and lower address 0x00. That beat ends
+the read and frees its slot, and the entry leaves the queue. The tracker's ``rd_ready``,
+which comes from registers, falls in the cycle after the queue holds three entries, so the
+fourth takes a read accepted in that cycle. At most four reads that fail after their first
+chunk are therefore held in bank issue at once, and while three or more are held the walker
+holds every further resolved read.
 
 A file read is launched while the ring holds entries and the prefetch queue and the reads
 in flight from the files hold fewer than three entries, and the file output goes into the
@@ -457,7 +498,7 @@ Memories
    * - Tag ring
      - ``fakeregfile_128x64``
      - 4
-     - 512 entries of 61 bits, slot s in file s mod 4, one read and one write port, whole
+     - 512 entries of 62 bits, slot s in file s mod 4, one read and one write port, whole
        rows written
      - ``hmr_sram_2p``
      - 3 mW each
