@@ -857,8 +857,9 @@ A is at least a and A - a is below n, using 64-bit unsigned arithmetic.
 - When the next line would be the line at which the walk started, or after 256 steps, the
   walk ends with Completer Abort.
 
-A read resolves to the first entry that holds A from the cursor on. In a list whose entries
-do not overlap, the result does not depend on the cursor, only the number of steps does.
+A read resolves to the first entry that holds A from the cursor on, within the search's
+limits. In a list whose entries do not overlap and that does not come back to a line it has
+passed, the result does not depend on the cursor, only the number of steps does.
 
 Runs and crossings
 ~~~~~~~~~~~~~~~~~~
