@@ -50,11 +50,12 @@ include tools/tools.mk
 # Checks that run on every landing, in this order
 # The layout stops after detailed placement, which the floorplan check reads.
 ci: bench-ci synth equivalence sdc place_global place equivalence-scan early check_floorplan check_floorplan_bad \
-	reset_xcheck reset_xcheck_bad scan_shift scan_shift_bad vt_share vt_share_bad
+	reset_xcheck reset_xcheck_bad scan_shift scan_shift_bad vt_share vt_share_bad \
+	r11-bench-ci r11-synth r11-equivalence r11-place r11-early r11-check-floorplan
 .NOTPARALLEL: ci
 
 # layout, checks and views, then the stamps that decide which stages to redo
-include flow/flow.mk flow/backend.mk flow/checks.mk flow/eco.mk flow/views.mk
+include flow/flow.mk flow/backend.mk flow/checks.mk flow/eco.mk flow/views.mk flow/release11.mk
 include flow/stamps.mk
 
 SIGNOFF_JOBS ?= $(THREADS)
@@ -181,17 +182,28 @@ endef
 SIGNOFF_INPUTS.A := $(FINAL_GDS) $(FINAL_VIEWS) $(call view_files,A)
 SIGNOFF_INPUTS.B := $(ECO_VIEWS) $(ECO_GDS) $(call view_files,B)
 
-.PHONY: signoff-a signoff-b
+.PHONY: signoff-a signoff-b signoff-1.0 signoff-1.0-a signoff-1.0-b
 
-# both steppings, from a clean checkout to GDS, ECO and views
-signoff: $(SIGNOFF_INPUTS.A) $(SIGNOFF_INPUTS.B) $(VIEW_LEF_DIFF)
+# both steppings of release 1.1, from a clean checkout: release 1.0's stepping A to GDS, the
+# functional ECO, the timing ECO rounds and the views of both
+signoff: r11-views
+	$(call run_signoff,A-1.1 B-1.1)
+
+# one stepping of release 1.1 alone, while working
+signoff-a: r11-views
+	$(call run_signoff,A-1.1)
+
+signoff-b: r11-views
+	$(call run_signoff,B-1.1)
+
+# release 1.0's steppings, which its own release commit signs off
+signoff-1.0: $(SIGNOFF_INPUTS.A) $(SIGNOFF_INPUTS.B) $(VIEW_LEF_DIFF)
 	$(call run_signoff,A B)
 
-# one stepping alone, while working
-signoff-a: $(SIGNOFF_INPUTS.A)
+signoff-1.0-a: $(SIGNOFF_INPUTS.A)
 	$(call run_signoff,A)
 
-signoff-b: $(SIGNOFF_INPUTS.B)
+signoff-1.0-b: $(SIGNOFF_INPUTS.B)
 	$(call run_signoff,B)
 
 # The worst setup paths of a stepping's last sign-off run, timed at SS on sign-off's own

@@ -25,8 +25,11 @@ place: $(PLACED_DEF) $(PLACE_REPORT)
 place_report: $(PLACE_REPORT)
 place_picture: $(PLACED_PICTURE)
 
-$(FLOW_DIR)/2_1_floorplan.odb: | $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON)
-	$(call run_stage,floorplan)
+# A later release keeps an earlier outline: FLOORPLAN_SCRIPT=floorplan_keep with
+# FLOORPLAN_OUTLINE_DEF in the environment.
+FLOORPLAN_SCRIPT ?= floorplan
+$(FLOW_DIR)/2_1_floorplan.odb: | $(NETLIST) $(FUNC_SDC) flow/$(FLOORPLAN_SCRIPT).tcl $(FLOW_COMMON)
+	$(call run_stage,$(FLOORPLAN_SCRIPT))
 
 $(FLOW_DIR)/2_2_macros.odb: | $(FLOW_DIR)/2_1_floorplan.odb flow/macro_place.tcl $(FLOW_COMMON)
 	$(call run_stage,macro_place)

@@ -1,0 +1,154 @@
+# Lufira-HMR release 1.1
+
+# Release 1.1 is a functional ECO on release 1.0's routed stepping A database. Its RTL and
+# bench are release 1.0's with the patches in eco/ applied to a copy, and everything that it
+# builds lies under build/release-1.1, laid out as build/ is, so that the stepping B rounds,
+# the views and the checks run there by a second make with BUILD set to that folder.
+R11 := $(BUILD)/release-1.1
+R11_SRC := $(R11)/src
+R11_PATCHES := eco/release-1.1-rtl.patch eco/release-1.1-tb.patch
+R11_DESIGN := eco/design.json
+R11_TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh))
+R11_RTL_FILES := $(addprefix $(R11_SRC)/,$(RTL_FILES))
+R11_SOURCES := $(R11_RTL_FILES) $(addprefix $(R11_SRC)/,$(R11_TB_FILES))
+R11_FLOW := $(R11)/flow
+R11_NETLIST := $(R11_FLOW)/1_synth.v
+SIGNOFF_11 := signoff/lufira_hmr_11.toml
+SIGNOFF_11_B := signoff/lufira_hmr_11_b.toml
+
+# Stepping A of release 1.1 is laid out by the flow from the new RTL on release 1.0's outline,
+# in release 1.1's flow folder, and then takes its spare cells and their routing into its
+# final folder. The second make builds the layout and, reading the final folder as its flow
+# folder, the stepping B rounds, the views and the clock reports. It must never rebuild the
+# final folder's views by the full flow.
+R11_SPARES := $(R11)/spares
+R11_FINAL := $(R11)/final
+R11_FINAL_VIEWS := $(R11_FINAL)/6_final.odb $(R11_FINAL)/6_final.def $(R11_FINAL)/6_final.v \
+	$(R11_FINAL)/6_final.sdc $(R11_FINAL)/6_final_shift.sdc $(R11_FINAL)/6_final.spef
+R11_FINAL_GDS := $(R11_FINAL)/6_final.gds
+r11_flow_make = env FLOORPLAN_OUTLINE_DEF=$(START_DEF) $(MAKE) --no-print-directory BUILD=$(R11) \
+	RTL_FILES='$(R11_RTL_FILES)' FLOORPLAN_SCRIPT=floorplan_keep
+r11_make = $(MAKE) --no-print-directory BUILD=$(R11) RTL_FILES='$(R11_RTL_FILES)' \
+	FLOW_DIR=$(R11_FINAL) NETLIST=$(R11_NETLIST) $(foreach file,$(R11_FINAL_VIEWS) $(R11_FINAL_GDS),-o $(file))
+
+.PHONY: r11-source r11-synth r11-equivalence r11-bench r11-bench-ci
+
+# patched copy of the RTL and the bench
+r11-source: $(R11_SOURCES)
+
+r11_source_inputs = $(RTL_FILES) $(R11_TB_FILES) $(R11_PATCHES)
+r11_source_products = $(R11_SOURCES)
+STAMPED_STAGES += r11_source
+
+$(R11_SOURCES) &: | $(r11_source_inputs)
+	rm -rf $(R11_SRC)
+	mkdir -p $(R11_SRC)
+	cp --parents $(RTL_FILES) $(R11_TB_FILES) $(R11_SRC)/
+	$(foreach patch,$(R11_PATCHES),patch -d $(R11_SRC) -p1 --forward --no-backup-if-mismatch < $(patch) || exit 1;)
+	@echo "release 1.1 sources in $(R11_SRC)"
+
+# synthesis of release 1.1's RTL, by the same script as release 1.0
+r11-synth: $(R11_SOURCES)
+	$(r11_flow_make) synth
+
+r11-equivalence: $(R11_SOURCES)
+	$(r11_flow_make) equivalence
+
+# layout of release 1.1's stepping A through detailed placement, as CI runs it, and to the
+# routed database before the spares
+.PHONY: r11-place r11-layout r11-spares r11-final
+r11-place: $(R11_SOURCES) $(START_DEF)
+	$(r11_flow_make) place equivalence-scan
+
+r11-layout: $(R11_SOURCES) $(START_DEF)
+	$(r11_flow_make) finish
+
+$(R11_FLOW)/6_final.odb $(R11_FLOW)/6_final.spef: r11-layout
+
+# sign-off's early check and the floorplan check on release 1.1's placed layout
+.PHONY: r11-early r11-check-floorplan
+r11-early: r11-place
+	signoff run $(SIGNOFF_11) -j $(SIGNOFF_JOBS) --early $(R11_FLOW)/3_3_placed.def --out $(R11)/early
+
+r11-check-floorplan: r11-place $(START_DEF)
+	$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11_FLOW)/3_3_placed.def
+
+# spare cells for later metal-only changes, placed with every other cell locked
+r11-spares: $(R11_SPARES)/6_2_spares.odb
+r11_spares_inputs = $(R11_FLOW)/6_final.odb flow/eco_spares.tcl $(FLOW_COMMON) $(FUNC_SDC)
+r11_spares_products = $(R11_SPARES)/6_2_spares.odb
+STAMPED_STAGES += r11_spares
+$(R11_SPARES)/6_2_spares.odb: | $(r11_spares_inputs)
+	mkdir -p $(R11_SPARES)/logs
+	env ECO_START=$(R11_FLOW) ECO_STAGE=6_final ECO_RESULTS=$(R11_SPARES) THREADS=$(THREADS) \
+	  $(ROUTER) -no_init -exit flow/eco_spares.tcl 2>&1 | tee $(R11_SPARES)/logs/spares.log; exit $${PIPESTATUS[0]}
+
+# routing of the spares' tie nets, fill, extraction and the final views
+r11-final: $(R11_FINAL_VIEWS) $(R11_FINAL_GDS)
+r11_route_inputs = $(R11_SPARES)/6_2_spares.odb $(R11_FLOW)/6_final.odb flow/eco_route.tcl $(BACKEND_COMMON)
+r11_route_products = $(R11_FINAL_VIEWS)
+STAMPED_STAGES += r11_route
+$(R11_FINAL_VIEWS) &: | $(r11_route_inputs)
+	mkdir -p $(R11_FINAL)/logs
+	env ECO_START=$(R11_SPARES) ECO_STAGE=6_2_spares ECO_BASE_DIR=$(R11_FLOW) ECO_RESULTS=$(R11_FINAL) \
+	  THREADS=$(THREADS) $(ROUTER) -no_init -exit flow/eco_route.tcl 2>&1 | tee $(R11_FINAL)/logs/route.log; \
+	  status=$${PIPESTATUS[0]}; if [ $$status -ne 0 ]; then rm -f $(R11_FINAL_VIEWS); fi; exit $$status
+
+r11_gds_inputs = $(R11_FINAL)/6_final.def flow/gds.py
+r11_gds_settings = GDS_LEFS GDS_CELLS MACROS
+r11_gds_products = $(R11_FINAL_GDS)
+STAMPED_STAGES += r11_gds
+$(R11_FINAL_GDS): | $(r11_gds_inputs)
+	python3 flow/gds.py --def $(R11_FINAL)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) \
+	  --gds $(GDS_CELLS) --black-box $(MACROS) --out $@ 2>&1 | tee $(R11_FINAL)/logs/gds.log; exit $${PIPESTATUS[0]}
+
+# bench of release 1.1, and in CI with mutants and coverage
+r11-bench: $(R11_SOURCES)
+	signoff run $(SIGNOFF_11) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(R11)/signoff-bench
+
+r11-bench-ci: $(R11_SOURCES)
+	signoff run $(SIGNOFF_11) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(R11)/signoff-bench-ci
+
+# equivalence of the final netlist, spares included, with the netlist that synthesis makes
+# from release 1.1's RTL, scan_en held low
+.PHONY: r11-final-equivalence
+r11-final-equivalence:
+	$(equivalence_command) $(R11)/final_equivalence $(R11_NETLIST) $(R11_FINAL)/6_final.v $(R11)/synth/stages scan
+
+# Stepping B of release 1.1: the timing ECO rounds, their GDS, equivalence and both steppings'
+# views, all made by the second make
+.PHONY: r11-eco r11-views
+r11-eco: $(R11_FINAL_VIEWS) $(R11_FINAL_GDS)
+	$(r11_make) eco
+
+r11-views: r11-eco
+	$(r11_make) views
+
+# equivalence of stepping B's netlist with stepping A's, scan_en held low
+.PHONY: r11-eco-equivalence
+r11-eco-equivalence: EQUIVALENCE_LIBERTY = $(ECO_LIBERTY)
+r11-eco-equivalence:
+	$(equivalence_command) $(R11)/eco/equivalence $(R11_FINAL)/6_final.v $(R11_ECO_NETLIST) $(R11)/synth/stages scan
+
+# Sign-off of both steppings of release 1.1, with the project's own checks of each
+SIGNOFF_11_OUT := $(BUILD)/signoff/release-1.1-a
+SIGNOFF_11_B_OUT := $(BUILD)/signoff/release-1.1-b
+R11_CHECKS := $(R11)/checks
+R11_ECO_NETLIST := $(R11)/eco/round2/6_final.v
+signoff_checks.A-1.1 := final-equivalence signoff scan_shift reset_xcheck vt_share check_floorplan clock-report views
+signoff_checks.B-1.1 := eco-equivalence signoff scan_shift vt_share check_floorplan clock-report views
+signoff_command.A-1.1.final-equivalence := $(MAKE) --no-print-directory r11-final-equivalence
+signoff_command.A-1.1.signoff := flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_11) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_11_OUT)
+signoff_command.A-1.1.scan_shift := $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(R11_FINAL)/6_final.v CHECKS_DIR=$(R11_CHECKS)/A
+signoff_command.A-1.1.reset_xcheck := $(check_env) tests/xcheck/run.sh $(R11_CHECKS)/A/reset_xcheck $(R11_SRC)/rtl
+signoff_command.A-1.1.vt_share := $(MAKE) --no-print-directory vt_share VT_NETLIST=$(R11_FINAL)/6_final.v
+signoff_command.A-1.1.check_floorplan := $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11_FINAL)/6_final.def
+signoff_command.A-1.1.clock-report := $(r11_make) clock-report
+signoff_command.A-1.1.views := $(r11_make) check_views STEPPING=A
+signoff_command.B-1.1.eco-equivalence := $(MAKE) --no-print-directory r11-eco-equivalence
+signoff_command.B-1.1.signoff := flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_11_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_11_B_OUT)
+signoff_command.B-1.1.scan_shift := $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(R11_ECO_NETLIST) CHECKS_DIR=$(R11_CHECKS)/B
+signoff_command.B-1.1.vt_share := $(MAKE) --no-print-directory vt_share VT_NETLIST=$(R11_ECO_NETLIST)
+signoff_command.B-1.1.check_floorplan := $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11)/eco/round2/6_final.def
+signoff_command.B-1.1.clock-report := $(r11_make) clock-report-b
+signoff_command.B-1.1.views := $(r11_make) check_views STEPPING=B
