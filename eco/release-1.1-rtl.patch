@@ -1,6 +1,6 @@
 diff -ru a/rtl/hmr_classifier.sv b/rtl/hmr_classifier.sv
---- a/rtl/hmr_classifier.sv	2026-12-23 08:29:19.732260431 +0000
-+++ b/rtl/hmr_classifier.sv	2026-12-23 08:29:19.736239473 +0000
+--- a/rtl/hmr_classifier.sv	2026-12-23 08:49:04.185755880 +0000
++++ b/rtl/hmr_classifier.sv	2026-12-23 08:49:04.189449918 +0000
 @@ -394,6 +394,7 @@
      read_entry.attributes = {dword0[18], dword0[13], dword0[12]};
      read_entry.byte_count = byte_count[11:0];
@@ -10,8 +10,8 @@ diff -ru a/rtl/hmr_classifier.sv b/rtl/hmr_classifier.sv
      if (sq_hit) begin
        read_entry.bank = BANK_SQ;
 diff -ru a/rtl/hmr_front.sv b/rtl/hmr_front.sv
---- a/rtl/hmr_front.sv	2026-12-23 08:29:19.732772350 +0000
-+++ b/rtl/hmr_front.sv	2026-12-23 08:29:19.736591572 +0000
+--- a/rtl/hmr_front.sv	2026-12-23 08:49:04.186043038 +0000
++++ b/rtl/hmr_front.sv	2026-12-23 08:49:04.188808247 +0000
 @@ -27,6 +27,7 @@
    output logic                        rd_valid,
    input  logic                        rd_ready,
@@ -31,8 +31,8 @@ diff -ru a/rtl/hmr_front.sv b/rtl/hmr_front.sv
  
    assign rd_entry = resolved_entry;
 diff -ru a/rtl/hmr_list_walker.sv b/rtl/hmr_list_walker.sv
---- a/rtl/hmr_list_walker.sv	2026-12-23 08:29:19.732863380 +0000
-+++ b/rtl/hmr_list_walker.sv	2026-12-23 08:29:19.736128555 +0000
+--- a/rtl/hmr_list_walker.sv	2026-12-23 08:49:04.186107980 +0000
++++ b/rtl/hmr_list_walker.sv	2026-12-23 08:49:04.314454168 +0000
 @@ -32,7 +32,8 @@
  
    output logic                          rd_valid,
@@ -509,7 +509,7 @@ diff -ru a/rtl/hmr_list_walker.sv b/rtl/hmr_list_walker.sv
        b_hit_q <= resolve_hit;
        for (int i = 0; i < 4; i++) begin
          b_hit_pair_q[i] <= resolve_hit[2*i] || resolve_hit[2*i+1];
-@@ -769,6 +1041,36 @@
+@@ -769,6 +1041,38 @@
        b_returned_q <= resolve_returned;
        b_entry_q <= a_entry_q;
        b_address_q <= a_address_q;
@@ -538,17 +538,19 @@ diff -ru a/rtl/hmr_list_walker.sv b/rtl/hmr_list_walker.sv
 +  assign head_context_known = 32'(head_context) < N_CONTEXTS;
 +
 +  // check that context numbers stay below N_CONTEXTS
++  // The checks wait for a known reset and valid bit, so that a four-state simulation does
++  // not fire them on the unknown state before the first reset.
 +  always_ff @(posedge core_clk) begin
-+    if (leaf_rst_n) begin
-+      assert (!queue_push || 32'(read_context) < N_CONTEXTS);
-+      assert (!a_valid_q || a_context_known);
-+      assert (!b_valid_q || b_context_known);
++    if (leaf_rst_n === 1'b1) begin
++      assert (!(queue_push === 1'b1) || 32'(read_context) < N_CONTEXTS);
++      assert (!(a_valid_q === 1'b1) || a_context_known);
++      assert (!(b_valid_q === 1'b1) || b_context_known);
      end
    end
  
 diff -ru a/rtl/hmr_pkg.sv b/rtl/hmr_pkg.sv
---- a/rtl/hmr_pkg.sv	2026-12-23 08:29:19.732925547 +0000
-+++ b/rtl/hmr_pkg.sv	2026-12-23 08:29:19.736679857 +0000
+--- a/rtl/hmr_pkg.sv	2026-12-23 08:49:04.186163564 +0000
++++ b/rtl/hmr_pkg.sv	2026-12-23 08:49:04.188843192 +0000
 @@ -19,7 +19,9 @@
    localparam logic [2:0] STATUS_CA = 3'b100;
  
@@ -560,8 +562,8 @@ diff -ru a/rtl/hmr_pkg.sv b/rtl/hmr_pkg.sv
      logic [9:0] tag;
      logic [2:0] traffic_class;
 diff -ru a/rtl/hmr_tag_tracker.sv b/rtl/hmr_tag_tracker.sv
---- a/rtl/hmr_tag_tracker.sv	2026-12-23 08:29:19.733191585 +0000
-+++ b/rtl/hmr_tag_tracker.sv	2026-12-23 08:29:19.736950364 +0000
+--- a/rtl/hmr_tag_tracker.sv	2026-12-23 08:49:04.186355062 +0000
++++ b/rtl/hmr_tag_tracker.sv	2026-12-23 08:49:04.188544753 +0000
 @@ -11,6 +11,7 @@
    input  logic rd_valid,
    output logic rd_ready,
@@ -662,8 +664,8 @@ diff -ru a/rtl/hmr_tag_tracker.sv b/rtl/hmr_tag_tracker.sv
    end
  
 diff -ru a/rtl/lufira_hmr.sv b/rtl/lufira_hmr.sv
---- a/rtl/lufira_hmr.sv	2026-12-23 08:29:19.733410635 +0000
-+++ b/rtl/lufira_hmr.sv	2026-12-23 08:29:19.737092230 +0000
+--- a/rtl/lufira_hmr.sv	2026-12-23 08:49:04.186455691 +0000
++++ b/rtl/lufira_hmr.sv	2026-12-23 08:49:04.189046292 +0000
 @@ -58,6 +58,7 @@
    logic rd_valid;
    logic rd_ready;
