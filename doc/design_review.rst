@@ -5,7 +5,8 @@ The tables record the faults found in the plan of Lufira-HMR and in its specific
 with its failing case, its severity, the fix now in the specification (or the reason for none)
 and the test or run that covers it. R1 to R12 were found in the first plan and R13 to R17 in
 the revised plan. C1 and C2 record two architectural changes made while fixing them, with their
-reasons, and C3 records a restriction of the completion bank. A bench run is named by its
+reasons, and C3 records a restriction of the completion bank. D1 to D5 and W1 to W3 were
+found in the change of release 1.1. A bench run is named by its
 ``+test`` plusarg, followed by the case inside it. The bench checks every beat against the
 reference model (tb/hmr_reference.sv), and the protocol models in model/ run with ``make
 model``.
@@ -411,12 +412,14 @@ The table below records the faults found in the plan, R1 to R17, and the changes
      - A read that runs past the end of its SGL data block was to be resolved again in the
        next block.
      - Change
-     - Such a read gets Completer Abort, because a ring entry holds one payload line and no
-       piece length. PRP reads cannot run past an entry, because a read never crosses 4 KB
-       and a page is at least 4 KB.
-     - Bench run walker, block ends and overruns and large SGL blocks. Reads past a block's
-       end get Completer Abort, as the reference model predicts. Bench run windows, failed
-       walks case.
+     - In release 1.0 such a read got Completer Abort, because a ring entry holds one
+       payload line and no piece length. Release 1.1 completes it through the run of data
+       blocks that continue each other in host memory, which the payload mapping lays out
+       in consecutive lines (D1). A read past the end of its run still gets Completer
+       Abort, after the whole chunks before the failure (D4). PRP reads cannot run past an
+       entry, because a read never crosses 4 KB and a page is at least 4 KB.
+     - Bench run walker, the table of 26 reads into and past runs of blocks, each
+       compared with the reference model. Bench run windows, failed walks case.
    * - C3
      - The completion bank (two ``fakeram_256x64``) is written by CQ-window MWr and CQ
        preloads, but nothing reads it back to TX. Its macro read only fetches the old half of
@@ -429,3 +432,101 @@ The table below records the faults found in the plan, R1 to R17, and the changes
      - Bench run windows, reads of the CQ window. Each gets one Cpl with Unsupported
        Request, compared against the reference model. No run checks the stored contents,
        which the ports cannot show.
+
+Review of the change for release 1.1
+------------------------------------
+
+Release 1.1 completes an SGL read that runs on into data blocks that continue it in host
+memory. The change was reviewed once by reading, against the requirements, the plan and
+release 1.0's specification, which found D1 to D5 in its first statement. The Murphi model
+of the walk (model/walk.m) then found W1 to W3 in the corrected statement, each from a
+counterexample trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Blocks 0x1000 to 0x1123 and 0x1124 to 0x13FF, 512 bytes read at 0x1100: chunk 0
+       needs two payload lines, the ring entry has no room for a second line or an offset,
+       and more ring slots would break 512 outstanding reads.
+     - Serious
+     - A data entry that continues the one before it in host memory continues its payload
+       lines and shares the line in which that entry ends, so a crossing read is one run
+       of consecutive lines (Lufira-HMR interface, Payload line mapping).
+     - Bench run walker: the interface's mapping table, the D1 read, crossings on a line
+       boundary in one list line, into the next list line and into a chained segment, and
+       reads checked against the host bytes. Bench run workload, crossings inside a list
+       line at full rate. Walk model, consecutive payload lines of every completed read.
+   * - D2
+     - A 48-byte read at 0x1110 across the same blocks would need a second access of one
+       payload macro, so its first beat would leave at edge 11.
+     - Serious
+     - A crossing between entries of a line already read costs no cycle, and a crossing
+       into a further list line costs that step's 2 cycles (Lufira-HMR interface, Latency
+       and throughput).
+     - Bench runs latency and walker: the D2 read and other crossings inside a line
+       leave at edge 10. ``FIGURE crossing_step_cycles`` is 2.
+   * - D3
+     - An added flop tapped to the nearest ungated clock leaf keeps moving while
+       ``tx_tready`` low freezes the chunk path, so lanes are merged wrongly after the
+       stall, and equivalence fails.
+     - Serious
+     - Stepping A of release 1.1 is laid out by the flow from the new RTL, so every flop
+       is clocked under the clock gate that synthesis gives it (runs/release-1.1.rst
+       gives why the change is not a patch of release 1.0's layout).
+     - Bench run backpressure, eight stalls of ``tx_tready`` or of the CplD credits in the
+       middle of crossing reads, run by sign-off on the RTL, the synthesized netlist and
+       the final netlist. Sign-off's equivalence of the final netlist with the synthesized
+       one, and the project's own equivalence run of the two.
+   * - D4
+     - One block 0x1000 to 0x1123, nothing holds 0x1124, 512 bytes read at 0x1000: a CplD
+       for 0x1100 to 0x1123 followed by a Completer Abort breaks the 64-byte completion
+       boundary.
+     - Serious
+     - CplDs for the whole chunks before the failing one, then one Completer Abort that
+       ends the read, with the byte count not yet sent and lower address 0x00, and no
+       later completion of the tag (Lufira-HMR interface, Failed reads).
+     - Bench run walker: the D4 read (byte counts 512, 448, 384 and 320, then Completer
+       Abort with 256) and a failure inside the first chunk. Bench run tags, 600 reads
+       with TX stalled, three in four of them failing after their first chunk.
+   * - D5
+     - The walker's reads of its context fields by a 4-bit context number can pass their 12
+       entries, so the netlist may give any value there, and the bench cannot reach
+       inside the design to check it.
+     - Serious
+     - Every such read gives 0 for numbers of 12 and above, and assertions in the walker
+       check that a context number stays below ``N_CONTEXTS``.
+     - The assertions in every bench run. Register writes to contexts 12 to 15 in every
+       run that sets up the windows. Sign-off's equivalence of the final netlist with the
+       RTL.
+   * - W1
+     - Lines H (0x1000 to 0x1123) and H + 1 (0x1124 to 0x13FF): a 512-byte read at 0x1100
+       completes and leaves the cursor at H + 1. The same read again wraps to H, and its
+       crossing into H + 1, the walk's start line, was cut, so it got Completer Abort.
+     - Serious
+     - The start line and the 256-step limit end only the search. A run may cross into the
+       walk's start line.
+     - Bench run walker, the read repeated and an out-of-order read into a run. Walk model,
+       its rules as first stated fail (make model).
+   * - W2
+     - One step count served search and crossings, so a read that hit after many search
+       steps was cut short of its run's end.
+     - Moderate
+     - A run takes at most 255 crossing steps, counted from its hit.
+     - Bench run walker, a search of 142 steps followed by 141 crossings, and a run of
+       exactly 255 crossings.
+   * - W3
+     - A run cut by the step limit in a line without data entries left the cursor there
+       with a P that lacked the next entry's shared line, so a later read got the wrong
+       payload line with Successful Completion.
+     - Serious
+     - After a run that the crossing limit ends, the cursor is unchanged.
+     - Bench run walker, a chain that loops through a line without data entries: Completer
+       Abort after 255 crossings, and the next read hits from the unchanged cursor. Walk
+       model, the cursor checked after every read.

@@ -137,18 +137,39 @@ R11_CHECKS := $(R11)/checks
 R11_ECO_NETLIST := $(R11)/eco/round2/6_final.v
 signoff_checks.A-1.1 := final-equivalence signoff scan_shift reset_xcheck vt_share check_floorplan clock-report views
 signoff_checks.B-1.1 := eco-equivalence signoff scan_shift vt_share check_floorplan clock-report views
-signoff_command.A-1.1.final-equivalence := $(MAKE) --no-print-directory r11-final-equivalence
-signoff_command.A-1.1.signoff := flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_11) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_11_OUT)
-signoff_command.A-1.1.scan_shift := $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(R11_FINAL)/6_final.v CHECKS_DIR=$(R11_CHECKS)/A
-signoff_command.A-1.1.reset_xcheck := $(check_env) tests/xcheck/run.sh $(R11_CHECKS)/A/reset_xcheck $(R11_SRC)/rtl
-signoff_command.A-1.1.vt_share := $(MAKE) --no-print-directory vt_share VT_NETLIST=$(R11_FINAL)/6_final.v
-signoff_command.A-1.1.check_floorplan := $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11_FINAL)/6_final.def
-signoff_command.A-1.1.clock-report := $(r11_make) clock-report
-signoff_command.A-1.1.views := $(r11_make) check_views STEPPING=A
-signoff_command.B-1.1.eco-equivalence := $(MAKE) --no-print-directory r11-eco-equivalence
-signoff_command.B-1.1.signoff := flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_11_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_11_B_OUT)
-signoff_command.B-1.1.scan_shift := $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(R11_ECO_NETLIST) CHECKS_DIR=$(R11_CHECKS)/B
-signoff_command.B-1.1.vt_share := $(MAKE) --no-print-directory vt_share VT_NETLIST=$(R11_ECO_NETLIST)
-signoff_command.B-1.1.check_floorplan := $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11)/eco/round2/6_final.def
-signoff_command.B-1.1.clock-report := $(r11_make) clock-report-b
-signoff_command.B-1.1.views := $(r11_make) check_views STEPPING=B
+signoff_command.A-1.1.final-equivalence = $(MAKE) --no-print-directory r11-final-equivalence
+signoff_command.A-1.1.signoff = flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_11) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_11_OUT)
+signoff_command.A-1.1.scan_shift = $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(R11_FINAL)/6_final.v CHECKS_DIR=$(R11_CHECKS)/A
+signoff_command.A-1.1.reset_xcheck = $(check_env) tests/xcheck/run.sh $(R11_CHECKS)/A/reset_xcheck $(R11_SRC)/rtl
+signoff_command.A-1.1.vt_share = $(MAKE) --no-print-directory vt_share VT_NETLIST=$(R11_FINAL)/6_final.v
+signoff_command.A-1.1.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11_FINAL)/6_final.def
+signoff_command.A-1.1.clock-report = $(r11_make) clock-report
+signoff_command.A-1.1.views = $(r11_make) check_views STEPPING=A
+signoff_command.B-1.1.eco-equivalence = $(MAKE) --no-print-directory r11-eco-equivalence
+signoff_command.B-1.1.signoff = flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_11_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_11_B_OUT)
+signoff_command.B-1.1.scan_shift = $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(R11_ECO_NETLIST) CHECKS_DIR=$(R11_CHECKS)/B
+signoff_command.B-1.1.vt_share = $(MAKE) --no-print-directory vt_share VT_NETLIST=$(R11_ECO_NETLIST)
+signoff_command.B-1.1.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11)/eco/round2/6_final.def
+signoff_command.B-1.1.clock-report = $(r11_make) clock-report-b
+signoff_command.B-1.1.views = $(r11_make) check_views STEPPING=B
+
+# Records of release 1.1 to be committed: the spare cells by instance and each stepping B
+# round's cells and summary
+R11_RECORDS := runs/release-1.1-spares.csv runs/release-1.1-spares-summary.txt \
+	$(foreach round,$(ECO_ROUNDS),runs/release-1.1-eco-b-round$(round)-cells.csv runs/release-1.1-eco-b-round$(round)-summary.txt)
+.PHONY: r11-records
+r11-records: r11-eco
+	cp $(R11_SPARES)/reports/spares.csv runs/release-1.1-spares.csv
+	cp $(R11_SPARES)/reports/spares_summary.txt runs/release-1.1-spares-summary.txt
+	$(foreach round,$(ECO_ROUNDS),cp $(R11)/eco/round$(round)/reports/6_eco_cells.csv runs/release-1.1-eco-b-round$(round)-cells.csv; \
+	  cp $(R11)/eco/round$(round)/reports/6_eco_summary.txt runs/release-1.1-eco-b-round$(round)-summary.txt;)
+	@echo "wrote $(R11_RECORDS)"
+
+# Pictures of release 1.1: stepping A with its spare cells highlighted, and a small one of
+# stepping B for the README
+.PHONY: r11-pictures
+r11-pictures: r11-eco
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11_FINAL)/6_final.def PICTURE_PNG=doc/images/release-1.1-spares.png \
+	  PICTURE_LISTS=$(R11_SPARES)/reports/spares.txt openroad -gui -no_splash -no_init flow/picture_eco.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11)/eco/round2/6_final.def PICTURE_PNG=doc/images/routed_b_small.png \
+	  PICTURE_WIDTH=600 openroad -no_init -exit flow/picture.tcl
