@@ -31,10 +31,17 @@ foreach inst [macro_insts] {
   lappend macro_pins {*}[get_pins -of_objects $cell -filter "is_clock"]
   dict set macro_names [get_full_name $cell] 1
 }
+# A spare flop's clock is tied off until a metal change uses it, so it is counted apart.
 set registers {}
+set tied_clocks {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[dict exists $macro_names [get_full_name $cell]]} continue
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    lappend tied_clocks [get_full_name $cell]
+    continue
+  }
   if {![llength [get_pins -of_objects $cell -filter "direction == output && is_clock"]]} {
     lappend registers [list $pin [get_full_name $cell]]
   }
@@ -51,6 +58,7 @@ foreach cell $port_cells {
   }
 }
 puts "[llength $registers] register clock pins, [dict size $port_registers] of them at ports, [llength $macro_pins] macro clock pins"
+puts "[llength $tied_clocks] registers with a tied-off clock (spare flops) left out"
 
 # Measure each register's arrival at each corner, midway between early and late
 set lines {}
@@ -87,7 +95,8 @@ foreach corner $corners {
 
 # Explain the spreads and add the timer's own view of skew
 lappend lines "" "port spread: largest distance of a register at a port from the mean"
-lappend lines "macro spread: largest distance of a macro clock pin from the register mean" ""
+lappend lines "macro spread: largest distance of a macro clock pin from the register mean"
+lappend lines "[llength $tied_clocks] registers whose clock is tied off (spare flops) are left out" ""
 foreach corner $corners {
   foreach side {setup hold} {
     sta::with_output_to_variable text {report_clock_skew -$side -scenes $corner -clocks $clock -digits 1}
