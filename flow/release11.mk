@@ -124,11 +124,14 @@ r11-eco: $(R11_FINAL_VIEWS) $(R11_FINAL_GDS)
 r11-views: r11-eco
 	$(r11_make) views
 
-# equivalence of stepping B's netlist with stepping A's, scan_en held low
+# equivalence of stepping B's netlist with the synthesized netlist, scan_en held low, which
+# stepping A's final netlist is proved equal to as well
+# Stepping A's netlist cannot serve as the reference itself: its spare flops' tied-off clocks
+# count as a second clock there, and the check then gives no answer.
 .PHONY: r11-eco-equivalence
 r11-eco-equivalence: EQUIVALENCE_LIBERTY = $(ECO_LIBERTY)
 r11-eco-equivalence:
-	$(equivalence_command) $(R11)/eco/equivalence $(R11_FINAL)/6_final.v $(R11_ECO_NETLIST) $(R11)/synth/stages scan
+	$(equivalence_command) $(R11)/eco/equivalence $(R11_NETLIST) $(R11_ECO_NETLIST) $(R11)/synth/stages scan
 
 # Sign-off of both steppings of release 1.1, with the project's own checks of each
 SIGNOFF_11_OUT := $(BUILD)/signoff/release-1.1-a
@@ -173,3 +176,13 @@ r11-pictures: r11-eco
 	  PICTURE_LISTS=$(R11_SPARES)/reports/spares.txt openroad -gui -no_splash -no_init flow/picture_eco.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11)/eco/round2/6_final.def PICTURE_PNG=doc/images/routed_b_small.png \
 	  PICTURE_WIDTH=600 openroad -no_init -exit flow/picture.tcl
+
+# Size of a functional patch of release 1.0's layout: the cones of release 1.1's synthesized
+# netlist that no net of release 1.0's netlist provably equals, which a patch would have to
+# copy into the routed database (runs/release-1.1.rst gives why the release is laid out anew)
+.PHONY: r11-patch-size
+r11-patch-size: $(NETLIST) $(FINAL_NETLIST)
+	$(r11_flow_make) synth
+	mkdir -p $(R11)/patch
+	python3 scripts/eco_cones.py $(NETLIST) $(R11_NETLIST) --liberty '$(LIBERTY)' --routed $(FINAL_NETLIST) \
+	  --top $(TOP) --patch $(R11)/patch/patch.tcl --summary $(R11)/patch/summary.txt --proof-seconds 600
