@@ -71,7 +71,7 @@ r11-early: r11-place
 	signoff run $(SIGNOFF_11) -j $(SIGNOFF_JOBS) --early $(R11_FLOW)/3_3_placed.def --out $(R11)/early
 
 r11-check-floorplan: r11-place $(START_DEF)
-	$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11_FLOW)/3_3_placed.def
+	$(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11_FLOW)/3_3_placed.def START_DEF=$(R11_FLOW)/2_5_scan.def
 
 # spare cells for later metal-only changes, placed with every other cell locked
 r11-spares: $(R11_SPARES)/6_2_spares.odb
@@ -145,14 +145,14 @@ signoff_command.A-1.1.signoff = flock $(BUILD)/signoff.lock signoff run $(SIGNOF
 signoff_command.A-1.1.scan_shift = $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(R11_FINAL)/6_final.v CHECKS_DIR=$(R11_CHECKS)/A
 signoff_command.A-1.1.reset_xcheck = $(check_env) tests/xcheck/run.sh $(R11_CHECKS)/A/reset_xcheck $(R11_SRC)/rtl
 signoff_command.A-1.1.vt_share = $(MAKE) --no-print-directory vt_share VT_NETLIST=$(R11_FINAL)/6_final.v
-signoff_command.A-1.1.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11_FINAL)/6_final.def
+signoff_command.A-1.1.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11_FINAL)/6_final.def START_DEF=$(R11_FLOW)/2_5_scan.def
 signoff_command.A-1.1.clock-report = $(r11_make) clock-report
 signoff_command.A-1.1.views = $(r11_make) check_views STEPPING=A
 signoff_command.B-1.1.eco-equivalence = $(MAKE) --no-print-directory r11-eco-equivalence
 signoff_command.B-1.1.signoff = flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_11_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_11_B_OUT)
 signoff_command.B-1.1.scan_shift = $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(R11_ECO_NETLIST) CHECKS_DIR=$(R11_CHECKS)/B
 signoff_command.B-1.1.vt_share = $(MAKE) --no-print-directory vt_share VT_NETLIST=$(R11_ECO_NETLIST)
-signoff_command.B-1.1.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11)/eco/round2/6_final.def
+signoff_command.B-1.1.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11)/eco/round2/6_final.def START_DEF=$(R11_FLOW)/2_5_scan.def
 signoff_command.B-1.1.clock-report = $(r11_make) clock-report-b
 signoff_command.B-1.1.views = $(r11_make) check_views STEPPING=B
 
