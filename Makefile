@@ -186,11 +186,12 @@ SIGNOFF_INPUTS.B := $(ECO_VIEWS) $(ECO_GDS) $(call view_files,B)
 
 # both steppings of release 1.1, from a clean checkout: release 1.0's stepping A to GDS, the
 # functional ECO, the timing ECO rounds and the views of both
-signoff: r11-views
+# The frozen check of stepping A compares it with release 1.0's routed DEF.
+signoff: r11-views $(FINAL_VIEWS)
 	$(call run_signoff,A-1.1 B-1.1)
 
 # one stepping of release 1.1 alone, while working
-signoff-a: r11-views
+signoff-a: r11-views $(FINAL_VIEWS)
 	$(call run_signoff,A-1.1)
 
 signoff-b: r11-views
