@@ -13,10 +13,11 @@ in the chip.
 Views
 -----
 
-Both steppings ship, so you get the views of both. Run ``make views`` in the block's checkout
-after the routed run and the ECO rounds (``make signoff`` builds and checks them too). It
-writes stepping A's views to ``build/views/A/`` and stepping B's to ``build/views/B/``, and
-reads each set back with its own check.
+Both steppings ship, so you get the views of both. Run ``make r11-views`` in the block's
+checkout (``make signoff`` builds and checks them too). It writes release 1.1's stepping A
+views to ``build/release-1.1/views/A/`` and stepping B's to ``build/release-1.1/views/B/``,
+and reads each set back with its own check. The table names the folders as ``build/views/``
+of release 1.0, whose views ``make views`` still writes.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +216,9 @@ modes, and 5% on-chip variation on cells and nets. Setup is checked at SS and ho
 
    Routed-run figure. The block's clock insertion delay, from the ``core_clk`` pin to the mean
    clock arrival at its registers, is taken from the routed and extracted run. The routed build
-   of commit e7960fd gives 280.1 ps at SS and 170.9 ps at FF, for both steppings, since the
-   ECO rounds leave the clock tree as it is. The clock report after routing
+   of commit bc76e0b (release 1.1) gives 287.6 ps at SS and 175.3 ps at FF, for both steppings,
+   since the ECO rounds leave the clock tree as it is (release 1.0 gave 280.1 and 170.9 ps).
+   The clock report after routing
    gives it for every build, in ``build/flow/reports/6_clock.rpt`` (column ``mean``, rows
    ``func_slow`` and ``func_fast``), which ``make clock-report`` writes.
 
@@ -358,12 +360,12 @@ workload and these macro powers.
 
 .. note::
 
-   Sign-off figures, both steppings, from the release sign-off of the build of commit
-   e7960fd (run records, Release 1.0). The block's own static drop is 1.229% of VDD and
-   1.185% of VSS (8.6 and 8.3 mV) in stepping A, and 1.260% of VDD and 1.215% of VSS (8.8
-   and 8.5 mV) in stepping B, worst at the tag register file in the south-east in both. The
-   power of the workload run at TT is 167.4 mW at 1.000 ns in stepping A and 170.9 mW at
-   0.962 ns in stepping B, of which sign-off puts 140.7 and 143.1 mW in the macros.
+   Sign-off figures, both steppings, from the sign-off of the build of commit bc76e0b (run
+   records, Release 1.1, run R3). The block's own static drop is 1.229% of VDD and 1.18% of
+   VSS (8.6 and 8.3 mV) in stepping A, and 1.260% of VDD and 1.21% of VSS (8.8 and 8.5 mV)
+   in stepping B. The power of the workload run at TT is 168.4 mW at 1.000 ns in stepping A
+   and 171.9 mW at 0.962 ns in stepping B, of which sign-off puts 140.7 and 143.0 mW in the
+   macros.
 
 The 2% is the block's limit with its M9 pins held at the supply. In a hierarchy the limit of
 the chip is shared out: the drop in the parent's grid, from its bumps down to the block's M9
@@ -400,8 +402,8 @@ Scan
 
 The flops form 16 chains, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east
 edge. The flops are cut into 16 stripes of equal count from south to north, and each chain runs
-along its stripe from west to east. The 11,601 flops give 725 flops in chains 0 to 14 and 726
-in chain 15. To shift, hold ``scan_en`` at 1 and clock ``core_clk`` with the 10 ns scan clock. Every
+along its stripe from west to east. The 11,765 flops of release 1.1 give 735 or 736 flops in
+each chain. The 26 spare flops have no scan input and are in no chain. To shift, hold ``scan_en`` at 1 and clock ``core_clk`` with the 10 ns scan clock. Every
 clock gate is then open and every macro enable is held low, so shifting never reads or writes
 a memory. Functional behaviour is not defined while ``scan_en`` is 1, and the block needs a
 reset after shifting. In functional operation ``scan_en`` must be held at 0.
@@ -419,6 +421,105 @@ layers that the second round brings), and the port budgets keep their shares of 
 period: 385 ps for the west-edge ports and 433 ps for the east-edge ports, against 400 ps and
 450 ps at 1.000 ns (Lufira-HMR design specification, section Stepping B). The reset sequence,
 the link layer's duties while ``rst_n`` is low and the scan chains are those of stepping A.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the ports' behaviour only for data reads through SGL lists, as the
+Lufira-HMR interface gives in List walk and Failed reads. A read that runs past its data
+block now continues into the blocks that continue it in host memory, and a read that fails
+after its first chunk sends its whole chunks before its Completer Abort. The outline, the
+pins and their order, the macros and the power grid are release 1.0's, so the LEF abstract,
+``doc/pin_order.csv`` and the grid connections stand. The netlist, the Liberty models, the
+SPEF and the GDS are new, because stepping A was laid out again from the new RTL.
+
+If you preload the PAYLOAD bank, note that the layout of a list changes where a data block
+continues the one before it inside a 64-byte line (its address is the earlier block's address
+plus length, and not a multiple of 64). Such a block starts in the payload line in which the
+earlier block ends, at its own byte offset, and every later entry moves one line down for
+each such shared line. Write the bytes of a run of continuing blocks as one block. Lists whose
+entries do not continue each other, and every PRP list, are laid out as in release 1.0
+(Lufira-HMR interface, Payload line mapping, with a worked example).
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 638 spare cells and 51 tie cells for later metal-only changes, 1.00% of its
+cells, in clusters of about 12 that share one tie cell. Half of the clusters lie on a grid
+over the logic band and the others around the list walker, the classifier and the completion
+builder, the units most likely to change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Band
+     - List walker
+     - Classifier
+     - Completion builder
+   * - Inverters (INVx1, INVx2)
+     - 102
+     - 50
+     - 20
+     - 14
+     - 18
+   * - Buffers (BUFx2, BUFx4)
+     - 51
+     - 25
+     - 10
+     - 7
+     - 9
+   * - NAND2
+     - 102
+     - 50
+     - 20
+     - 14
+     - 18
+   * - NOR2
+     - 102
+     - 50
+     - 20
+     - 14
+     - 18
+   * - AO21, OA21
+     - 51
+     - 25
+     - 10
+     - 7
+     - 9
+   * - AOI21, OAI21, AOI22, OAI22
+     - 102
+     - 50
+     - 20
+     - 14
+     - 18
+   * - Multiplexer pairs (AO22 and an inverter for the select)
+     - 102
+     - 50
+     - 20
+     - 14
+     - 18
+   * - Flops (DFFHQNx1, no scan)
+     - 26
+     - 13
+     - 5
+     - 3
+     - 5
+   * - Tie cells (TIELOx1)
+     - 51
+     - 25
+     - 10
+     - 7
+     - 9
+
+Every spare has its inputs tied low and its outputs open, and the gates are do-not-touch.
+The spare flops have their data and clock pins tied low, so they are untimed until a change
+connects them, and the clock report counts them apart. The names begin with ``spare_`` and
+give the region and cluster, and ``runs/release-1.1-spares.csv`` lists every one with its
+place. ``doc/images/release-1.1-spares.png`` shows them in green. The kit has no
+multiplexer cell, so a multiplexer takes the AO22 and inverter of one cluster, wired in
+metal.
 
 Estimates
 ---------

@@ -14,6 +14,39 @@ lufira_hmr,setup_slack_ns,0.040913
 lufira_hmr,synth_cells,45413
 lufira_hmr,timed_endpoints,52014
 lufira_hmr,wire_length_um,923707
+lufira_hmr_11,bench_cpld_rate_pct,100
+lufira_hmr_11,bench_crossing_step_cycles,2
+lufira_hmr_11,bench_read_latency_cycles,10
+lufira_hmr_11,bench_segment_step_cycles,2
+lufira_hmr_11,cell_area_um2,9395.99
+lufira_hmr_11,core_area_um2,52037.8
+lufira_hmr_11,die_area_um2,54082.1
+lufira_hmr_11,excepted_endpoints,0
+lufira_hmr_11,exceptions,2
+lufira_hmr_11,hold_slack_ns,0.011639
+lufira_hmr_11,period_ns,1
+lufira_hmr_11,power_mw,168.43
+lufira_hmr_11,setup_slack_ns,0.017105
+lufira_hmr_11,synth_cells,47725
+lufira_hmr_11,timed_endpoints,52678
+lufira_hmr_11,wire_length_um,1.0012e+06
+lufira_hmr_11_b,bench_cpld_rate_pct,100
+lufira_hmr_11_b,bench_crossing_step_cycles,2
+lufira_hmr_11_b,bench_read_latency_cycles,10
+lufira_hmr_11_b,bench_segment_step_cycles,2
+lufira_hmr_11_b,cell_area_um2,9396.31
+lufira_hmr_11_b,core_area_um2,52037.8
+lufira_hmr_11_b,die_area_um2,54082.1
+lufira_hmr_11_b,eco_touched_pct,0.576382
+lufira_hmr_11_b,excepted_endpoints,0
+lufira_hmr_11_b,exceptions,2
+lufira_hmr_11_b,hold_slack_ns,0.01162
+lufira_hmr_11_b,period_ns,0.962
+lufira_hmr_11_b,power_mw,171.916
+lufira_hmr_11_b,setup_slack_ns,0.020951
+lufira_hmr_11_b,synth_cells,47725
+lufira_hmr_11_b,timed_endpoints,52678
+lufira_hmr_11_b,wire_length_um,1.00127e+06
 lufira_hmr_b,bench_cpld_rate_pct,100
 lufira_hmr_b,bench_read_latency_cycles,10
 lufira_hmr_b,bench_segment_step_cycles,2

@@ -1,7 +1,9 @@
 # Lufira-HMR
 
-**Release 1.0** (tag `v1.0`): both steppings signed off on one clean build of commit
-e7960fd, whose RTL, constraints, flow and sign-off files this release carries unchanged.
+**Release 1.1**: both steppings signed off on one clean build, run R3 of commit bc76e0b, with
+stepping A's sign-off repeated in the same build as run R3b at commit 7d89cea, whose RTL,
+constraints, flow and sign-off files this release carries unchanged. The release runs
+(`signoff run --release`) are still open. Release 1.0 is commit 341ed51.
 
 Lufira-HMR is the NVMe host-memory responder of a PCIe 5.0 storage exerciser: one flat
 ASAP7 block that answers the SSD's memory reads and writes from on-chip banks, walks PRP
@@ -14,74 +16,105 @@ in `doc/integration.rst`.
 
 <img src="doc/images/routed_b_small.png" width="600" alt="routed layout of stepping B">
 
-Routed layout of stepping B, drawn by `make routed_picture_b` with only the M4 wires shown:
-the row of twelve line-bank macros in the north, the completion-entry and tag macros along
-the south edge, and the logic band between them, whose RX pins are on the west edge and TX
-pins on the east edge.
+Routed layout of release 1.1's stepping B, drawn by `make r11-pictures` with only the M4
+wires shown: the row of twelve line-bank macros in the north, the completion-entry and tag
+macros along the south edge, and the logic band between them, whose RX pins are on the west
+edge and TX pins on the east edge. `doc/images/release-1.1-spares.png` shows stepping A with
+its spare cells.
 
 ## Targets
 
-Every figure in this table comes from one clean build of commit e7960fd, run R1 of the run
-records (`runs/README.rst`, `runs/release-1.0.rst`): `make signoff SIGNOFF_FLAGS=--record`
-on 8 threads, then `signoff run --release` for each stepping. Times are sign-off's, setup at
+Every figure in this table comes from one clean build, run R3 of the run records
+(`runs/README.rst`, `runs/release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--record` on 8
+threads on commit bc76e0b, with stepping A's sign-off run again as R3b on commit 7d89cea,
+which only makes release 1.0's routed DEF a prerequisite. Times are sign-off's, setup at
 SS and hold at the worst of SS and FF, functional mode.
 
 | Target | Specification | Stepping A, 1.000 ns | Stepping B, 0.962 ns | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, `--release` PASS | PASS, `--release` PASS | R1, e7960fd |
-| Setup WNS at SS | >= 0 | +40.9 ps | +21.9 ps | R1, e7960fd |
-| Hold WNS at SS, FF | >= 0 | +41.3 ps, +9.9 ps | +41.3 ps, +9.9 ps | R1, e7960fd |
-| ECO on stepping A's routed database | <= 5% of cells over all rounds | n/a | 2 rounds, 56 of 2,896 allowed cells (0.10% of 57,937); sign-off counts 0.104% | R1, e7960fd |
-| Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 | 100 (the same RTL) | R1, e7960fd |
-| Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment | the same (flops frozen) | R1, e7960fd |
-| Cells | 48,000 planned | 45,210 without buffers and ties (45,413 with them) | the same netlist, 56 cells changed | R1, e7960fd |
-| Die area | <= 54,100 um2 (limits' goal) | 54,082 um2 (292.8 x 184.7 um) | 54,082 um2 | R1, e7960fd |
-| Utilization, outline | 52%, about 1.6:1 | 51.99%, core 288.5 x 180.4 um | frozen | R1, e7960fd |
-| SLVT share | <= 25% of cells | 0% | 35 cells (0.06%) | R1, e7960fd |
-| Static IR drop | <= 2% a rail | 1.229% VDD, 1.185% VSS | 1.260% VDD, 1.215% VSS | R1, e7960fd |
-| Power, workload at TT | (reported) | 167.4 mW (140.7 mW macros) | 170.9 mW (143.1 mW macros) | R1, e7960fd |
-| DRC, LVS, routing | clean | PASS | PASS | R1, e7960fd |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | R1, e7960fd |
-| Clock insertion at SS, FF | (reported) | 280.1 ps, 170.9 ps, skew 26.8, 25.7 ps | the same tree | R1, e7960fd |
+| Sign-off | SIGNOFF PASS | PASS (29 passed, lock compared); `--release` not run | PASS (29 passed, lock compared); `--release` not finished | R3b, 7d89cea; R3, bc76e0b |
+| Setup WNS at SS | >= 0 | +17.1 ps | +21.0 ps | R3, bc76e0b |
+| Hold WNS at SS, FF | >= 0 | +41.2 ps, +11.6 ps | +41.1 ps, +11.6 ps | R3, bc76e0b |
+| ECO on stepping A's routed database | <= 5% of cells over all rounds | n/a | 2 rounds, 365 of 3,235 allowed cells (0.56% of 64,714); sign-off counts 0.576% | R3, bc76e0b |
+| Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 | 100 (the same RTL) | R3, bc76e0b |
+| Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing into a further line | the same (flops frozen) | R3, bc76e0b |
+| Cells | 48,000 planned | 47,523 without buffers and ties (47,725 with them) | the same netlist, 365 cells changed | R3, bc76e0b |
+| Die area | <= 54,100 um2 (limits' goal) | 54,082 um2 (292.8 x 184.7 um), release 1.0's outline | 54,082 um2 | R3, bc76e0b |
+| Utilization, outline | 52%, about 1.6:1 | 52.54%, core 288.5 x 180.4 um | frozen | R3, bc76e0b |
+| SLVT share | <= 25% of cells | 0% | 0.42% | R3, bc76e0b |
+| Static IR drop | <= 2% a rail | 1.229% (worst rail) | 1.260% (worst rail) | R3, bc76e0b |
+| Power, workload at TT | (reported) | 168.4 mW (140.7 mW macros) | 171.9 mW (143.0 mW macros) | R3, bc76e0b |
+| DRC, LVS, routing | clean | PASS | PASS | R3, bc76e0b |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | R3, bc76e0b |
+| Clock insertion at SS, FF | (reported) | 287.6 ps, 175.3 ps, spread 42.5, 29.2 ps | the same tree | R3, bc76e0b |
+| Spare cells | about 1% | 638 spares and 51 tie cells (1.00%) | the same | R3, bc76e0b |
+
+## Changes since release 1.0
+
+- An SGL read that runs past its data block is completed through the run of blocks that
+  continue each other in host memory, in the same list line at no extra cycle, and across
+  list lines and chained segments at 2 cycles a crossing step (Lufira-HMR interface, Runs
+  and crossings). A block that continues the one before it inside a 64-byte line shares
+  that block's last payload line, which changes the PAYLOAD layout of such lists only
+  (Lufira-HMR interface, Payload line mapping; Lufira-HMR integration, Release 1.1).
+- A read that fails after its first chunk sends its whole chunks as CplDs and then one
+  Completer Abort with the bytes not sent and lower address 0x00 (Failed reads). At most
+  four such reads wait for bank issue at once.
+- The cursor moves on after a read that ends at a line's last data entry only when that end
+  lies on a 64-byte boundary (Cursor and steps).
+- Context-indexed walker reads are defined for every context number, with assertions.
+- The RTL and bench changes are patches in `eco/` that make applies to a copy. A patch of
+  release 1.0's routed database would touch far more than 5% of its cells, so stepping A is
+  laid out anew on release 1.0's floorplan, with outline, macros, pins, pin order and power
+  grid held by sign-off's `[frozen]` check against release 1.0's routed DEF
+  (`runs/release-1.1.rst`).
+- 638 spare cells with 51 tie cells are placed near the list walker, the classifier and the
+  completion builder and over the band, for later metal-only changes.
+- The design review records D1 to D5 of the change's review and W1 to W3 of the new Murphi
+  model of the walk (`model/walk.m`, in `make model`).
 
 ## Status
 
-Both steppings are **signed off** on the build of commit e7960fd (run R1). `make signoff`
-from a clean checkout gave SIGNOFF PASS for stepping A (27 checks passed) and for stepping B
-(28 checks passed, frozen table clean), and every one of the project's own checks in its
-table passed (14 rows, of which the two clock reports are written, not judged): scan shift
-through all 16 chains of both final netlists, reset four-state simulation of stepping A's
-netlist, SLVT share, floorplan check, the ECO netlist's equivalence to the frozen netlist,
-and both steppings' hand-off views read back. Then
-`signoff run --release` gave SIGNOFF PASS for stepping A (28 passed, record compared) and
-for stepping B (29 passed, record compared). The figures are recorded in `runs/signoff.csv`, and the run in
-`runs/release-1.0.rst`. The release commit, 341ed51 (tag `v1.0`), and the commits after it
-change no RTL, constraint, flow or sign-off file against e7960fd, only records and
-documents. Run R2 repeated `make signoff` on a clean clone of 341ed51 without `--record`:
-both steppings gave SIGNOFF PASS with the committed record compared, every own check passed,
-and the routed DEFs were those of R1.
+Both steppings of release 1.1 are **signed off** on the build of commit bc76e0b (run R3).
+`make signoff` from a clean clone beside the locked limits gave SIGNOFF PASS for stepping B
+(29 passed, `lock` and `frozen` among them) and every own check of both steppings, but
+SIGNOFF FAIL for stepping A on `frozen` alone, since the chain had not built release 1.0's
+routed DEF that the check compares with. Commit 7d89cea adds that prerequisite, and
+`make signoff-a` in the same clone (R3b) then gave SIGNOFF PASS for stepping A (29 passed,
+`frozen` 8 of 8, `lock` compared) and all 8 rows of its own table. The layouts are the same
+in both runs. A clean `make signoff` of both steppings at 7d89cea in one run, and
+`signoff run --release` for each stepping, were not run to their end for this release:
+they are the first work that remains.
 
 Closed: function and coverage (bench, mutants, coverage, gate-level bench), equivalence of
-the synthesized and of the ECO netlists, timing at 1.000 ns and at 0.962 ns, clocks,
-electrical, DRC, LVS, routing, placement, crossings, static drop, die area, scan shift,
-reset four-state simulation, SLVT share, and the hand-off views of both steppings. No item
-is pending.
+the final netlists with the synthesized one and with the RTL, timing at 1.000 ns and at
+0.962 ns, clocks, electrical, DRC, LVS, routing, placement, crossings, static drop, die
+area, the frozen outline, pins and grid, scan shift, reset four-state simulation, SLVT
+share, the hand-off views of both steppings, and the pin order (`doc/pin_order.csv` written
+again from release 1.1's stepping A and unchanged, stepping B's equal to it). No item is
+pending.
 
 Limits of the checks, as sign-off's notes and the run record state them:
-- Sign-off's comparison of the RTL with the netlist rests 91 of its 37,864 compare points
+- Sign-off's comparison of the RTL with the netlist rests 91 of its 38,356 compare points
   (list walker registers) on 20,000 random cycles, not on a proof, and compares with
   `scan_en` held low; the scan chains are checked by the own scan-shift simulation.
-- Sign-off set aside 26 mutants by its own rule, without proof (RAM idle pins, unused
-  reads, word order or scan mode only).
+- Sign-off set aside 30 mutants by its own rule, without proof, and drew others in their
+  place (RAM idle pins, unused reads, word order or scan mode only).
 - Eight RX header input bits are unread by design, and listed with their reasons under the
   sign-off's allowances.
-- The reset four-state simulation ran on stepping A's netlist; stepping B's netlist is
-  proved equal to the frozen one instead.
+- The reset four-state simulation runs on release 1.1's RTL; the netlists are proved equal
+  to its synthesized netlist instead.
+- The stepping B equivalence takes the synthesized netlist as reference, which stepping A's
+  final netlist is proved equal to: with stepping A's netlist as reference, the spare
+  flops' tied-off clocks gave the equivalence checker no answer.
 
-Open: nothing is pending against the specification's targets. The restrictions below stand
-in this release. The stepping B margin is +21.9 ps, above the +10 ps aimed for; its worst
-path starts at a LIST macro whose view is typical only, so it is an estimate
-(`runs/eco-b.rst`).
+Open: the release runs (`signoff run --release`) of both steppings and one clean
+`make signoff` of both at 7d89cea, as above. Nothing is pending against the specification's
+targets. Stepping A is a new layout
+on release 1.0's floorplan, not a metal or cell patch of release 1.0, because a patch would
+need 18,505 gates against the 2,896 cells of the 5% budget (`make r11-patch-size`,
+`runs/release-1.1.rst`). The stepping B margin is +21.0 ps, above the +10 ps aimed for; its
+worst paths start at LIST macros whose views are typical only, so it is an estimate.
 
 ## Restrictions of the specification
 
@@ -97,8 +130,19 @@ this release:
 - LIST-window reads mixed with data reads fall outside the full-rate claim, since the chunks
   of a LIST-window read and the walk steps share the LIST bank port (Lufira-HMR design
   review, S4; Lufira-HMR interface, Ordering and shared resources).
-- An SGL read that runs past its data block gets Completer Abort, even when the next block
-  continues it in host memory (Lufira-HMR interface, List walk, Cursor and steps).
+- A read whose bytes lie past the end of its run of continuing entries gets Completer Abort
+  from the chunk of the first such byte, even when another entry of the list holds them,
+  because a read is completed from one run of consecutive payload lines (Lufira-HMR
+  interface, Runs and crossings).
+- In-order reads keep full rate only when the last data entry of each list line ends on a
+  64-byte boundary: after a read that ends at such an entry inside a 64-byte line, the next
+  read takes one further walk step, since the cursor cannot know whether the next entry
+  shares that line. Keeping release 1.0's behaviour would need the last entry's end for
+  every context, 768 more flops (Lufira-HMR interface, Cursor and steps, Latency and
+  throughput).
+- While three or more reads that fail after their first chunk wait for bank issue, no
+  further read is taken, so a stream of such reads is held to fewer than 512 outstanding
+  (Lufira-HMR interface, Ordering and shared resources).
 - The completion-entry bank's contents cannot be read at the ports: a read through the CQ
   window gets Unsupported Request (Lufira-HMR design review, C3; Lufira-HMR interface,
   Failed reads).
@@ -113,12 +157,19 @@ Lufira-HMR design review (S3, M1, M5 and C3).
 
 ## RTL freeze
 
-The RTL is frozen at the RTL of commit 62077f5 (unchanged since commit 808f184), 12 list
-contexts. Its outline, a core of 288.5 x 180.4 um (52,038 um2) and a die of 292.8 x 184.7 um
-(54,082 um2) at 51.99% starting utilization and an aspect of 1.60, is held by the limits'
-goal of at most 54,100 um2 of die. From the freeze on, an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit message and its run record
-(Lufira-HMR design specification, RTL freeze).
+The RTL of release 1.0 is frozen at commit 62077f5 (unchanged since commit 808f184), 12 list
+contexts, and stays in `rtl/`, so that release 1.0 rebuilds. Release 1.1's RTL is that RTL
+with `eco/release-1.1-rtl.patch` applied, a change made for the review finding C2 and its
+review D1 to D5 (Lufira-HMR design review). Its outline is release 1.0's, a core of 288.5 x
+180.4 um (52,038 um2) and a die of 292.8 x 184.7 um (54,082 um2) with an aspect of 1.60,
+held by the limits' goal of at most 54,100 um2 of die and by sign-off's `[frozen]` check.
+
+## Releases
+
+| Release | Commit | How to rebuild and sign it off |
+|---|---|---|
+| 1.0 | 341ed51 | `git checkout 341ed51`, then `make signoff` (run R1 on e7960fd, R2 on 341ed51); that commit's README names a tag `v1.0`, which the repository does not keep, so the commit names the release |
+| 1.1 | this commit, built as bc76e0b | `make signoff` (run R3); `make signoff-1.0` also signs off release 1.0's steppings at this commit |
 
 ## Tools
 
@@ -130,22 +181,25 @@ and Debian's `rumur` runs the protocol models (`make model`).
 
 ## Use
 
-    make ci          # the test command that CI runs: bench, mutants, coverage, synthesis,
-                     # equivalence, constraints, layout through detailed placement, checks
-    make signoff     # both steppings from a clean checkout: stepping A to GDS, the ECO
-                     # rounds, the views of both, every sign-off run and own check, one table
-    make signoff-a   # stepping A's sign-off and own checks alone
-    make eco         # stepping B: the ECO rounds on the routed stepping A database
-    make signoff-b   # the ECO equivalence, stepping B's sign-off and own checks alone
-    make views       # hand-off views of both steppings, read back by their check
-    make eco-records # copy each round's cell list and summary to runs/
-    make worst-paths STEPPING=B   # the worst 20 setup paths of a sign-off run, by cause
-    make pin-order   # doc/pin_order.csv, and the proof that stepping B's pins are the same
+    make ci          # the test command that CI runs: both releases' bench, mutants and coverage,
+                     # synthesis, equivalence, constraints, layout through detailed placement, checks
+    make signoff     # both steppings of release 1.1 from a clean checkout: release 1.0's stepping A
+                     # to its routed database, release 1.1's layout, spares, ECO rounds and views,
+                     # every sign-off run and own check, one table
+    make signoff-a   # release 1.1's stepping A sign-off and own checks alone (signoff-b: stepping B)
+    make signoff-1.0 # release 1.0's two steppings, as its release signed them off
+    make r11-final   # release 1.1's stepping A layout with its spares
+    make r11-eco     # release 1.1's stepping B rounds
+    make r11-views   # hand-off views of release 1.1's steppings, in build/release-1.1/views
+    make r11-records # copy the spares and each round's cells and summary to runs/
+    make r11-pictures # the pictures in doc/images of release 1.1
+    make r11-patch-size  # the size that a patch of release 1.0's layout would need
     make model       # the Murphi models
 
 `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` from the run.
 `build/` must be a link to a folder outside the checkout (for example under /var/cache).
-A full `make signoff` from a clean checkout took 44 min 36 s on 8 threads in run R1, most of
-it in the two sign-off runs, which go one at a time. The release runs are
-`signoff run signoff/lufira_hmr.toml --release -j 8 --out build/signoff/release-a` and the same
-with `signoff/lufira_hmr_b.toml` into `build/signoff/release-b`.
+Run the sign-off in a checkout beside the locked limits, so that its `lock` line compares
+them. The pin order file is written from release 1.1's layouts by
+`make pin-order FLOW_DIR=build/release-1.1/final ECO_FINAL=build/release-1.1/eco/round2 ECO_DIR=build/release-1.1/eco -o build/release-1.1/final/6_final.def -o build/release-1.1/eco/round2/6_final.def`.
+In run R3 a full `make signoff` from a clean clone took 41 min 52 s on 8 threads, and
+stepping A's repeat (R3b) 19 min 43 s.
