@@ -184,8 +184,9 @@ SIGNOFF_INPUTS.B := $(ECO_VIEWS) $(ECO_GDS) $(call view_files,B)
 
 .PHONY: signoff-a signoff-b signoff-1.0 signoff-1.0-a signoff-1.0-b
 
-# both steppings of release 1.1, from a clean checkout: release 1.0's stepping A to GDS, the
-# functional ECO, the timing ECO rounds and the views of both
+# both steppings of release 1.1, from a clean checkout: release 1.0's stepping A to its
+# routed views, release 1.1's stepping A laid out on release 1.0's floorplan with its spare
+# cells, the timing ECO rounds of stepping B and the views of both
 # The frozen check of stepping A compares it with release 1.0's routed DEF.
 signoff: r11-views $(FINAL_VIEWS)
 	$(call run_signoff,A-1.1 B-1.1)

@@ -1,9 +1,11 @@
 # Lufira-HMR release 1.1
 
-# Release 1.1 is a functional ECO on release 1.0's routed stepping A database. Its RTL and
-# bench are release 1.0's with the patches in eco/ applied to a copy, and everything that it
-# builds lies under build/release-1.1, laid out as build/ is, so that the stepping B rounds,
-# the views and the checks run there by a second make with BUILD set to that folder.
+# Release 1.1's stepping A is laid out anew, from the new RTL, on release 1.0's floorplan
+# (outline, macros, pins and power grid); it is not a patch of release 1.0's routed database.
+# Its RTL and bench are release 1.0's with the patches in eco/ applied to a copy, and
+# everything that it builds lies under build/release-1.1, laid out as build/ is, so that the
+# stepping B rounds, the views and the checks run there by a second make with BUILD set to
+# that folder.
 R11 := $(BUILD)/release-1.1
 R11_SRC := $(R11)/src
 R11_PATCHES := eco/release-1.1-rtl.patch eco/release-1.1-tb.patch

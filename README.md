@@ -169,7 +169,7 @@ held by the limits' goal of at most 54,100 um2 of die and by sign-off's `[frozen
 | Release | Commit | How to rebuild and sign it off |
 |---|---|---|
 | 1.0 | 341ed51 | `git checkout 341ed51`, then `make signoff` (run R1 on e7960fd, R2 on 341ed51); that commit's README names a tag `v1.0`, which the repository does not keep, so the commit names the release |
-| 1.1 | this commit, built as bc76e0b | `make signoff` (run R3); `make signoff-1.0` also signs off release 1.0's steppings at this commit |
+| 1.1 | records commit e954a54; layouts built at bc76e0b (run R3), stepping A signed off at 7d89cea (run R3b) | `make signoff` (runs R3, R3b); `make signoff-1.0` also signs off release 1.0's steppings at this commit |
 
 ## Tools
 
