@@ -33,7 +33,7 @@ cp -r "$stages" "$work/in/stages"
 
 # Take the scan outputs off a copy of the netlist: they are not in the RTL's function,
 # and the reference drops them too. A reference that is itself a netlist (the synthesized
-# netlist against which a functional ECO is compared) loses them the same way.
+# netlist, against which an ECO netlist is compared) loses them the same way.
 strip_scan_outputs() {
   python3 - "$1" "$2" <<'EOF'
 import re
