@@ -216,7 +216,7 @@ modes, and 5% on-chip variation on cells and nets. Setup is checked at SS and ho
 
    Routed-run figure. The block's clock insertion delay, from the ``core_clk`` pin to the mean
    clock arrival at its registers, is taken from the routed and extracted run. The routed build
-   of commit bc76e0b (release 1.1) gives 287.6 ps at SS and 175.3 ps at FF, for both steppings,
+   of commit b972834 (release 1.1, run R4) gives 287.6 ps at SS and 175.3 ps at FF, for both steppings,
    since the ECO rounds leave the clock tree as it is (release 1.0 gave 280.1 and 170.9 ps).
    The clock report after routing
    gives it for every build, in ``build/flow/reports/6_clock.rpt`` (column ``mean``, rows
@@ -360,8 +360,8 @@ workload and these macro powers.
 
 .. note::
 
-   Sign-off figures, both steppings, from the sign-off of the build of commit bc76e0b (run
-   records, Release 1.1, run R3). The block's own static drop is 1.229% of VDD and 1.18% of
+   Sign-off figures, both steppings, from the sign-off of the build of commit b972834 (run
+   records, Release 1.1, run R4). The block's own static drop is 1.229% of VDD and 1.18% of
    VSS (8.6 and 8.3 mV) in stepping A, and 1.260% of VDD and 1.21% of VSS (8.8 and 8.5 mV)
    in stepping B. The power of the workload run at TT is 168.4 mW at 1.000 ns in stepping A
    and 171.9 mW at 0.962 ns in stepping B, of which sign-off puts 140.7 and 143.0 mW in the

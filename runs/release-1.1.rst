@@ -35,12 +35,162 @@ spare cells are then placed with every other cell locked and their tie nets rout
 incrementally (``flow/eco_spares.tcl``, ``flow/eco_route.tcl``), and stepping B's timing ECO
 rounds run on that layout by the same script as in release 1.0.
 
-Run R3
+Run R4
 ------
 
-Run R3 is the closing run of release 1.1: one clean clone of commit bc76e0b beside the
-locked limits (so that sign-off's ``lock`` line compares them), with ``build/`` linked to an
-empty folder, on 8 threads. It was to run, one after another:
+Run R4 is the closing run of release 1.1. It was made on one clean clone of commit b972834
+beside the locked limits (so that sign-off's ``lock`` line compares them), with ``build/``
+linked to an empty folder under /var/cache, and with the thread count pinned. Commit b972834
+differs from the sources of R3 and R3b in comments, a script's report wording and run-record
+rows only. The release commit adds only records and documents to it. Steps, with their wall
+times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Wall time
+   * - 1
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``: release 1.0's synthesis, scan floorplan
+       and stepping A to its routed views; release 1.1's sources, synthesis, layout, spares,
+       stepping B rounds 1 and 2 and the views of both steppings (together about 15 min 30 s);
+       stepping A's sign-off and own checks (about 20 min 30 s); stepping B's sign-off and own
+       checks (about 22 min)
+     - 57 min 51 s
+   * - 2
+     - ``signoff run signoff/lufira_hmr_11.toml --release -j 7 --out build/signoff/release-a-11``,
+       started once step 1 had written stepping A's figures, beside step 1's stepping B runs
+     - 22 min 0 s
+   * - 3
+     - ``signoff run signoff/lufira_hmr_11_b.toml --release -j 7 --out build/signoff/release-b-11``,
+       started once step 1 had ended, beside step 2's last minutes
+     - 19 min 50 s
+
+With 8 and 7 threads side by side, about 15 threads ran at once on the 15 cores; the
+largest single process of step 1 held 13.4 GB. From the start of step 1 to the end of step
+3 took 78 min.
+
+The routed DEFs are byte for byte those of R3 (SHA-256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - R4
+     - R3
+   * - Release 1.1 stepping A, ``build/release-1.1/final/6_final.def``
+     - 5aa26041...
+     - 5aa26041..., equal
+   * - Release 1.1 stepping B, ``build/release-1.1/eco/round2/6_final.def``
+     - f63de9b5...
+     - f63de9b5..., equal
+   * - Release 1.0 stepping A, ``build/flow/6_final.def`` (``[frozen]``'s start)
+     - 849a4692...
+     - 849a4692... (R3b), equal
+
+Every figure that sign-off recorded equals R3's and R3b's, so ``--record`` wrote
+``runs/signoff.csv`` again with no change, and ``make r11-pictures`` drew
+``doc/images/routed_b_small.png`` and ``doc/images/release-1.1-spares.png`` again byte for
+byte.
+
+Step 1's table (``make signoff``, every check passed: 15 of 15)::
+
+   stepping  check            verdict
+   A-1.1     final-equivalence PASS
+   A-1.1     signoff          PASS
+   A-1.1     scan_shift       PASS
+   A-1.1     reset_xcheck     PASS
+   A-1.1     vt_share         PASS
+   A-1.1     check_floorplan  PASS
+   A-1.1     clock-report     written
+   A-1.1     views            PASS
+   B-1.1     eco-equivalence  PASS
+   B-1.1     signoff          PASS
+   B-1.1     scan_shift       PASS
+   B-1.1     vt_share         PASS
+   B-1.1     check_floorplan  PASS
+   B-1.1     clock-report     written
+   B-1.1     views            PASS
+
+The own checks gave:
+
+- final-equivalence: stepping A's final netlist against release 1.1's synthesized netlist,
+  EQUIVALENT with ``scan_en`` held at 0; eco-equivalence: stepping B's round 2 netlist
+  against the same synthesized netlist, EQUIVALENT.
+- scan_shift: all 16 chains of both final netlists shift their pattern out after exactly 735
+  or 736 edges.
+- reset_xcheck: the four-state reset simulation of release 1.1's RTL passes.
+- vt_share: SLVT is 0.00% of 64,714 standard cells at stepping A and 0.42% at stepping B,
+  against 25%.
+- check_floorplan: every item passes at both steppings (utilization 52.54%, aspect 1.600,
+  halos, keep-outs, bank rows, pin sides and order, clock pin, layers, 16 chains of 735 to
+  736 flops, ``scan_en`` reaching all 11,765 scan flops).
+- clock-report: insertion at ``func_slow`` 287.6 ps mean (277.0 to 319.5), at ``func_fast``
+  175.3 ps (161.4 to 190.5), both steppings.
+- views: the abstract and both timing models of each stepping read back with every port
+  and arc.
+
+Sign-off of stepping A in step 1 (``build/signoff/release-1.1-a``), excerpt::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  frozen       8 of 8 items passed, 221 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=168.43 period_ns=1 setup_slack_ns=0.017105 hold_slack_ns=0.011639 ...
+   SIGNOFF PASS lufira_hmr_11: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off of stepping B in step 1 (``build/signoff/release-1.1-b``), excerpt::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  frozen       10 of 10 items passed, 300 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=171.92 period_ns=0.962 setup_slack_ns=0.020951 hold_slack_ns=0.01162 ... eco_touched_pct=0.57638
+   SIGNOFF PASS lufira_hmr_11_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release bars of stepping A, step 2, excerpt::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  frozen       8 of 8 items passed, 260 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_11: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release bars of stepping B, step 3, excerpt::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  frozen       10 of 10 items passed, 238 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_11_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In the release runs ``record`` compares the figures with ``runs/signoff.csv`` as step 1 wrote
+it, and passes. The notes of all four runs are those of R3: the sign-off DRC deck ran on
+114 of the die's 570 windows; 30 mutants were set aside by sign-off's rule and redrawn; 91
+of 38,356 compare points of the RTL comparison rest on 20,000 random cycles; paths, power
+and drop that touch the three macro types are estimates on typical views. No release bar
+failed where the ordinary run passed. The figures of both steppings are in the sections
+Stepping A and Stepping B below, which R4 gives unchanged.
+
+Runs R3 and R3b (earlier)
+-------------------------
+
+Run R3 was the first attempt at the closing run of release 1.1: one clean clone of commit
+bc76e0b beside the locked limits, with ``build/`` linked to an empty folder, on 8 threads.
+It was to run, one after another:
 
 1. ``make signoff SIGNOFF_FLAGS=--record THREADS=8``: release 1.0's stepping A to its routed
    database, release 1.1's sources, synthesis and layout, the spares, the stepping B rounds,
@@ -76,13 +226,14 @@ record) and every row of its own table::
 In R3 stepping B's rows were eco-equivalence, signoff, scan_shift, vt_share and
 check_floorplan PASS, clock-report written and views PASS.
 
-The release runs (steps 2 and 3) were not finished: stepping B's was started after R3b and
-stopped before its end, and stepping A's was not started. They remain open, as does one
-clean ``make signoff`` of both steppings at 7d89cea in a single run.
+The release runs (steps 2 and 3) were not finished in R3: stepping B's was started after
+R3b and stopped before its end, and stepping A's was not started. Run R4 made them, and one
+clean ``make signoff`` of both steppings in a single run.
 
 The routed DEFs of release 1.1 were byte for byte those of the development build (SHA-256
 5aa26041... for stepping A and f63de9b5... for round 2), since every stage runs with a
-pinned thread count. ``runs/signoff.csv`` holds the figures that R3 and R3b recorded.
+pinned thread count. ``runs/signoff.csv`` holds the figures that R3 and R3b recorded, which
+R4 wrote again unchanged.
 
 Stepping A
 ~~~~~~~~~~
@@ -108,7 +259,7 @@ Layout on the kept floorplan (flow figures, routed and extracted, ps):
      - +41.1
      - +12.6
 
-Sign-off's own extraction gives setup +17.1 ps at SS and hold +41.2 ps at SS and +11.6 ps at
+Sign-off's own extraction (R4, as R3) gives setup +17.1 ps at SS and hold +41.2 ps at SS and +11.6 ps at
 FF. The starting utilization of the kept core is 52.54% (7,959 um2 of cells with scan flops
 and 19,382 um2 of macros), against 51.99% in release 1.0, and the layout holds 64,714 placed
 standard cells, 638 of them spares and 51 their tie cells. The 16 scan chains hold 735 or
@@ -148,7 +299,8 @@ after round 1 before). Round 2 also offers SLVT and reaches +18.8 ps:
 Over both rounds 365 cells were touched, 0.56% of 64,714 (the budget is 3,235), and sign-off
 counts ``eco_touched_pct`` 0.576 (365 resized, 8 moved). The cells are listed by instance in
 ``runs/release-1.1-eco-b-round1-cells.csv`` and ``runs/release-1.1-eco-b-round2-cells.csv``.
-SLVT is 0.42% of the cells. Sign-off gives setup +21.0 ps at SS, above the +10 ps aimed for.
+SLVT is 0.42% of the cells. Sign-off (R4, as R3) gives setup +21.0 ps at SS, above the +10
+ps aimed for, and hold +41.1 ps at SS and +11.6 ps at FF.
 
 Not done, and weak points
 -------------------------

@@ -1,9 +1,9 @@
 # Lufira-HMR
 
-**Release 1.1**: both steppings signed off on one clean build, run R3 of commit bc76e0b, with
-stepping A's sign-off repeated in the same build as run R3b at commit 7d89cea, whose RTL,
-constraints, flow and sign-off files this release carries unchanged. The release runs
-(`signoff run --release`) are still open. Release 1.0 is commit 341ed51.
+**Release 1.1**: both steppings signed off and released on one clean build, run R4 of commit
+b972834: `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at both steppings with every
+own check passing, and `signoff run --release` passed at both on the same build. The
+release commit adds only records and documents to b972834. Release 1.0 is commit 341ed51.
 
 Lufira-HMR is the NVMe host-memory responder of a PCIe 5.0 storage exerciser: one flat
 ASAP7 block that answers the SSD's memory reads and writes from on-chip banks, walks PRP
@@ -24,30 +24,29 @@ its spare cells.
 
 ## Targets
 
-Every figure in this table comes from one clean build, run R3 of the run records
+Every figure in this table comes from one clean build, run R4 of the run records
 (`runs/README.rst`, `runs/release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--record` on 8
-threads on commit bc76e0b, with stepping A's sign-off run again as R3b on commit 7d89cea,
-which only makes release 1.0's routed DEF a prerequisite. Times are sign-off's, setup at
-SS and hold at the worst of SS and FF, functional mode.
+threads on commit b972834, then `signoff run --release` of each stepping on that build.
+Times are sign-off's, setup at SS and hold at the worst of SS and FF, functional mode.
 
 | Target | Specification | Stepping A, 1.000 ns | Stepping B, 0.962 ns | Run, commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS (29 passed, lock compared); `--release` not run | PASS (29 passed, lock compared); `--release` not finished | R3b, 7d89cea; R3, bc76e0b |
-| Setup WNS at SS | >= 0 | +17.1 ps | +21.0 ps | R3, bc76e0b |
-| Hold WNS at SS, FF | >= 0 | +41.2 ps, +11.6 ps | +41.1 ps, +11.6 ps | R3, bc76e0b |
-| ECO on stepping A's routed database | <= 5% of cells over all rounds | n/a | 2 rounds, 365 of 3,235 allowed cells (0.56% of 64,714); sign-off counts 0.576% | R3, bc76e0b |
-| Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 | 100 (the same RTL) | R3, bc76e0b |
-| Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing into a further line | the same (flops frozen) | R3, bc76e0b |
-| Cells | 48,000 planned | 47,523 without buffers and ties (47,725 with them) | the same netlist, 365 cells changed | R3, bc76e0b |
-| Die area | <= 54,100 um2 (limits' goal) | 54,082 um2 (292.8 x 184.7 um), release 1.0's outline | 54,082 um2 | R3, bc76e0b |
-| Utilization, outline | 52%, about 1.6:1 | 52.54%, core 288.5 x 180.4 um | frozen | R3, bc76e0b |
-| SLVT share | <= 25% of cells | 0% | 0.42% | R3, bc76e0b |
-| Static IR drop | <= 2% a rail | 1.229% (worst rail) | 1.260% (worst rail) | R3, bc76e0b |
-| Power, workload at TT | (reported) | 168.4 mW (140.7 mW macros) | 171.9 mW (143.0 mW macros) | R3, bc76e0b |
-| DRC, LVS, routing | clean | PASS | PASS | R3, bc76e0b |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | R3, bc76e0b |
-| Clock insertion at SS, FF | (reported) | 287.6 ps, 175.3 ps, spread 42.5, 29.2 ps | the same tree | R3, bc76e0b |
-| Spare cells | about 1% | 638 spares and 51 tie cells (1.00%) | the same | R3, bc76e0b |
+| Sign-off | SIGNOFF PASS | PASS (29 passed; lock, frozen 8 of 8); `--release` PASS (30 passed, record compared) | PASS (29 passed; lock, frozen 10 of 10); `--release` PASS (30 passed, record compared) | R4, b972834 |
+| Setup WNS at SS | >= 0 | +17.1 ps | +21.0 ps | R4, b972834 |
+| Hold WNS at SS, FF | >= 0 | +41.2 ps, +11.6 ps | +41.1 ps, +11.6 ps | R4, b972834 |
+| ECO on stepping A's routed database | <= 5% of cells over all rounds | n/a | 2 rounds, 365 of 3,235 allowed cells (0.56% of 64,714); sign-off counts 0.576% | R4, b972834 |
+| Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 | 100 (the same RTL) | R4, b972834 |
+| Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing into a further line | the same (flops frozen) | R4, b972834 |
+| Cells | 48,000 planned | 47,523 without buffers and ties (47,725 with them) | the same netlist, 365 cells changed | R4, b972834 |
+| Die area | <= 54,100 um2 (limits' goal) | 54,082 um2 (292.8 x 184.7 um), release 1.0's outline | 54,082 um2 | R4, b972834 |
+| Utilization, outline | 52%, about 1.6:1 | 52.54%, core 288.5 x 180.4 um | frozen | R4, b972834 |
+| SLVT share | <= 25% of cells | 0% | 0.42% | R4, b972834 |
+| Static IR drop | <= 2% a rail | 1.229% (worst rail) | 1.260% (worst rail) | R4, b972834 |
+| Power, workload at TT | (reported) | 168.4 mW (140.7 mW macros) | 171.9 mW (143.0 mW macros) | R4, b972834 |
+| DRC, LVS, routing | clean | PASS | PASS | R4, b972834 |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | R4, b972834 |
+| Clock insertion at SS, FF | (reported) | 287.6 ps, 175.3 ps, spread 42.5, 29.2 ps | the same tree | R4, b972834 |
+| Spare cells | about 1% | 638 spares and 51 tie cells (1.00%) | the same | R4, b972834 |
 
 ## Changes since release 1.0
 
@@ -75,16 +74,17 @@ SS and hold at the worst of SS and FF, functional mode.
 
 ## Status
 
-Both steppings of release 1.1 are **signed off** on the build of commit bc76e0b (run R3).
-`make signoff` from a clean clone beside the locked limits gave SIGNOFF PASS for stepping B
-(29 passed, `lock` and `frozen` among them) and every own check of both steppings, but
-SIGNOFF FAIL for stepping A on `frozen` alone, since the chain had not built release 1.0's
-routed DEF that the check compares with. Commit 7d89cea adds that prerequisite, and
-`make signoff-a` in the same clone (R3b) then gave SIGNOFF PASS for stepping A (29 passed,
-`frozen` 8 of 8, `lock` compared) and all 8 rows of its own table. The layouts are the same
-in both runs. A clean `make signoff` of both steppings at 7d89cea in one run, and
-`signoff run --release` for each stepping, were not run to their end for this release:
-they are the first work that remains.
+Both steppings of release 1.1 are **signed off and released** on the build of commit
+b972834 (run R4). In a clean clone beside the locked limits, `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` gave SIGNOFF PASS for stepping A (29 passed, `lock`
+compared, `frozen` 8 of 8 against release 1.0's routed DEF) and for stepping B (29 passed,
+`lock` compared, `frozen` 10 of 10), and all 15 rows of its own table passed, in 57 min 51
+s. On the same build, `signoff run signoff/lufira_hmr_11.toml --release` gave SIGNOFF PASS
+(30 passed, `record` 18 of 18 compared) in 22 min 0 s, and `signoff run
+signoff/lufira_hmr_11_b.toml --release` gave SIGNOFF PASS (30 passed, `record` 19 of 19) in
+19 min 50 s; not applicable in all four runs: antenna (the kit has no antenna rules),
+rebuilt, levels and faults (none listed). The routed DEFs are byte for byte those of the
+earlier runs R3 and R3b, and every recorded figure is unchanged (`runs/release-1.1.rst`).
 
 Closed: function and coverage (bench, mutants, coverage, gate-level bench), equivalence of
 the final netlists with the synthesized one and with the RTL, timing at 1.000 ns and at
@@ -108,12 +108,12 @@ Limits of the checks, as sign-off's notes and the run record state them:
   final netlist is proved equal to: with stepping A's netlist as reference, the spare
   flops' tied-off clocks gave the equivalence checker no answer.
 
-Open: the release runs (`signoff run --release`) of both steppings and one clean
-`make signoff` of both at 7d89cea, as above. Nothing is pending against the specification's
-targets. Stepping A is a new layout
-on release 1.0's floorplan, not a metal or cell patch of release 1.0, because a patch would
-need 18,505 gates against the 2,896 cells of the 5% budget (`make r11-patch-size`,
-`runs/release-1.1.rst`). The stepping B margin is +21.0 ps, above the +10 ps aimed for; its
+Open: nothing is pending against the specification's targets, and no run of this release
+is outstanding. Stepping A is a new layout on release 1.0's floorplan, not a metal or cell
+patch of release 1.0, because a patch would need 18,505 gates against the 2,896 cells of
+the 5% budget (`make r11-patch-size`, `runs/release-1.1.rst`). That count is an upper bound:
+the cone tool stops its proofs at a time budget and counts the nets it has not proved equal
+as changed. The stepping B margin is +21.0 ps, above the +10 ps aimed for; its
 worst paths start at LIST macros whose views are typical only, so it is an estimate.
 
 ## Restrictions of the specification
@@ -169,7 +169,7 @@ held by the limits' goal of at most 54,100 um2 of die and by sign-off's `[frozen
 | Release | Commit | How to rebuild and sign it off |
 |---|---|---|
 | 1.0 | 341ed51 | `git checkout 341ed51`, then `make signoff` (run R1 on e7960fd, R2 on 341ed51); that commit's README names a tag `v1.0`, which the repository does not keep, so the commit names the release |
-| 1.1 | records commit e954a54; layouts built at bc76e0b (run R3), stepping A signed off at 7d89cea (run R3b) | `make signoff` (runs R3, R3b); `make signoff-1.0` also signs off release 1.0's steppings at this commit |
+| 1.1 | this commit, which adds only records and documents to b972834, the commit built and signed off in run R4 | `make signoff`, then `signoff run signoff/lufira_hmr_11.toml --release` and the same for `lufira_hmr_11_b.toml`, each with its own `--out` (run R4); the repository keeps no tags |
 
 ## Tools
 
@@ -201,5 +201,7 @@ and Debian's `rumur` runs the protocol models (`make model`).
 Run the sign-off in a checkout beside the locked limits, so that its `lock` line compares
 them. The pin order file is written from release 1.1's layouts by
 `make pin-order FLOW_DIR=build/release-1.1/final ECO_FINAL=build/release-1.1/eco/round2 ECO_DIR=build/release-1.1/eco -o build/release-1.1/final/6_final.def -o build/release-1.1/eco/round2/6_final.def`.
-In run R3 a full `make signoff` from a clean clone took 41 min 52 s on 8 threads, and
-stepping A's repeat (R3b) 19 min 43 s.
+In run R4 a full `make signoff` from a clean clone took 57 min 51 s on 8 threads (about 15
+min 30 s of building, then about 20 min 30 s and 22 min of sign-off and own checks for the
+two steppings), and the release bars 22 min 0 s for stepping A and 19 min 50 s for stepping
+B, on 7 threads each, side by side with the other runs.
