@@ -182,21 +182,24 @@ endef
 SIGNOFF_INPUTS.A := $(FINAL_GDS) $(FINAL_VIEWS) $(call view_files,A)
 SIGNOFF_INPUTS.B := $(ECO_VIEWS) $(ECO_GDS) $(call view_files,B)
 
-.PHONY: signoff-a signoff-b signoff-1.0 signoff-1.0-a signoff-1.0-b
+.PHONY: signoff-a signoff-b signoff-c signoff-1.0 signoff-1.0-a signoff-1.0-b
 
-# both steppings of release 1.1, from a clean checkout: release 1.0's stepping A to its
+# the three steppings of release 1.2, from a clean checkout: release 1.0's stepping A to its
 # routed views, release 1.1's stepping A laid out on release 1.0's floorplan with its spare
-# cells, the timing ECO rounds of stepping B and the views of both
+# cells, the timing ECO rounds of steppings B and C on it, and the views of all three
 # The frozen check of stepping A compares it with release 1.0's routed DEF.
 signoff: r11-views $(FINAL_VIEWS)
-	$(call run_signoff,A-1.1 B-1.1)
+	$(call run_signoff,A-1.1 B-1.1 C-1.1)
 
-# one stepping of release 1.1 alone, while working
+# one stepping alone, while working
 signoff-a: r11-views $(FINAL_VIEWS)
 	$(call run_signoff,A-1.1)
 
 signoff-b: r11-views
 	$(call run_signoff,B-1.1)
+
+signoff-c: r11-views
+	$(call run_signoff,C-1.1)
 
 # release 1.0's steppings, which its own release commit signs off
 signoff-1.0: $(SIGNOFF_INPUTS.A) $(SIGNOFF_INPUTS.B) $(VIEW_LEF_DIFF)

@@ -1,28 +1,56 @@
-# Lufira-HMR stepping B timing ECO
+# Lufira-HMR timing ECO steppings
 
-# Round 1 reads the routed stepping A database, and round 2 round 1's routed database. The
-# last round's layout is stepping B. Each round writes only under its own folder.
-ECO_DIR := $(BUILD)/eco
-ECO_ROUNDS := 1 2
+# Stepping B's round 1 reads the routed stepping A database, and its round 2 round 1's routed
+# database. Stepping C's round 1 reads stepping B's last round, and each later round the one
+# before it; stepping C is built from release 1.1's database only. The last round's layout is
+# the stepping. Each round writes only under its own folder.
+ECO_STEPPINGS := B C
+eco_dir.B := $(BUILD)/eco
+eco_dir.C := $(BUILD)/eco-c
+eco_rounds.B := 1 2
+eco_rounds.C := 1
+eco_sdc.B := constraints/lufira_hmr_func_b.sdc
+eco_sdc.C := constraints/lufira_hmr_func_c.sdc
+ECO_DIR := $(eco_dir.B)
+ECO_ROUNDS := $(eco_rounds.B)
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 ECO_LOGS := $(ECO_DIR)/logs
-FUNC_B_SDC := constraints/lufira_hmr_func_b.sdc
+FUNC_B_SDC := $(eco_sdc.B)
 SIGNOFF_B := signoff/lufira_hmr_b.toml
 SIGNOFF_B_OUT ?= $(BUILD)/signoff/b
 
-eco_round_dir = $(ECO_DIR)/round$(1)
+eco_round_dir = $(eco_dir.$(1))/round$(2)
 eco_round_views = $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_shift.sdc 6_final.spef \
-	eco_base_cells.txt reports/6_eco_cells.csv reports/6_eco_summary.txt,$(call eco_round_dir,$(1))/$(file))
-eco_round_start.1 := $(FLOW_DIR)
-eco_round_start.2 := $(call eco_round_dir,1)
-eco_round_base.1 :=
-eco_round_base.2 := $(call eco_round_dir,1)/eco_base_cells.txt
+	eco_base_cells.txt reports/6_eco_cells.csv reports/6_eco_summary.txt reports/6_eco_worst_paths.rpt, \
+	$(call eco_round_dir,$(1),$(2))/$(file))
+eco_last_dir = $(call eco_round_dir,$(1),$(lastword $(eco_rounds.$(1))))
 
-# stepping B's layout: the last round's
-ECO_FINAL := $(call eco_round_dir,$(ECO_LAST))
-ECO_VIEWS := $(call eco_round_views,$(ECO_LAST))
+# Where each round starts, and the record of stepping A's cells that it counts against, which
+# stepping B's round 1 writes
+ECO_BASE_RECORD := $(call eco_round_dir,B,1)/eco_base_cells.txt
+eco_round_start.B.1 := $(FLOW_DIR)
+eco_round_base.B.1 :=
+eco_round_start.C.1 := $(call eco_last_dir,B)
+# Rounds are numbered from 1, so the round before round N is word N of "x 1 2 ...".
+$(foreach stepping,$(ECO_STEPPINGS),$(foreach round,$(filter-out 1,$(eco_rounds.$(stepping))), \
+  $(eval eco_round_start.$(stepping).$(round) := $(call eco_round_dir,$(stepping),$(word $(round),x $(eco_rounds.$(stepping)))))))
+$(foreach stepping,$(ECO_STEPPINGS),$(foreach round,$(eco_rounds.$(stepping)), \
+  $(if $(filter B.1,$(stepping).$(round)),,$(eval eco_round_base.$(stepping).$(round) := $(ECO_BASE_RECORD)))))
+
+# stepping B's layout: its last round's
+ECO_FINAL := $(call eco_last_dir,B)
+ECO_VIEWS := $(call eco_round_views,B,$(ECO_LAST))
 ECO_GDS := $(ECO_FINAL)/6_final.gds
 ECO_NETLIST := $(ECO_FINAL)/6_final.v
+
+# stepping C's layout
+ECO_C_DIR := $(eco_dir.C)
+ECO_C_ROUNDS := $(eco_rounds.C)
+ECO_C_FINAL := $(call eco_last_dir,C)
+ECO_C_VIEWS := $(call eco_round_views,C,$(lastword $(ECO_C_ROUNDS)))
+ECO_C_GDS := $(ECO_C_FINAL)/6_final.gds
+ECO_C_NETLIST := $(ECO_C_FINAL)/6_final.v
+FUNC_C_SDC := $(eco_sdc.C)
 
 # The ECO may use SLVT cells as well, so the GDS merge reads their layouts too.
 ECO_VT_TAGS := $(VT_TAGS) SL
@@ -30,37 +58,48 @@ ECO_GDS_LEFS := $(filter-out %_1x_220121a.lef,$(GDS_LEFS)) \
 	$(foreach tag,$(ECO_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 ECO_GDS_CELLS := $(foreach tag,$(ECO_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: eco eco-equivalence signoff-b $(foreach round,$(ECO_ROUNDS),eco-round$(round))
+.PHONY: eco eco-c eco-equivalence signoff-b \
+	$(foreach stepping,$(ECO_STEPPINGS),$(foreach round,$(eco_rounds.$(stepping)),eco-$(stepping)-round$(round)))
 
-eco: $(ECO_VIEWS) $(ECO_GDS)
+eco: $(foreach round,$(eco_rounds.B),eco-B-round$(round)) $(ECO_GDS)
+
+eco-c: $(foreach round,$(eco_rounds.C),eco-C-round$(round)) $(ECO_C_GDS)
 
 # One round's rule: a round that misses timing or the cell budget leaves no views behind, so
-# that make runs it again.
+# that make runs it again. Its worst paths are grouped by cause after it.
 define eco_round_rule
-eco_round$(1)_inputs = $(eco_round_start.$(1))/6_final.odb $(eco_round_start.$(1))/6_final.spef \
-	$(eco_round_base.$(1)) flow/eco.tcl $(BACKEND_COMMON) $(FUNC_B_SDC)
-eco_round$(1)_products = $(call eco_round_views,$(1))
-eco_round$(1)_settings = FLOW_HOME
-STAMPED_STAGES += eco_round$(1)
-eco-round$(1): $(call eco_round_views,$(1))
-$(call eco_round_views,$(1)) &: | $$(eco_round$(1)_inputs)
-	mkdir -p $(ECO_LOGS)
-	env ECO_START=$(eco_round_start.$(1)) ECO_RESULTS=$(call eco_round_dir,$(1)) ECO_ROUND=$(1) \
-	  ECO_BASE=$(eco_round_base.$(1)) THREADS=$(THREADS) \
-	  $(ROUTER) -no_init -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/round$(1).log; \
-	  status=$$$${PIPESTATUS[0]}; if [ $$$$status -ne 0 ]; then rm -f $(call eco_round_views,$(1)); fi; exit $$$$status
+eco_$(1)_round$(2)_inputs = $(eco_round_start.$(1).$(2))/6_final.odb $(eco_round_start.$(1).$(2))/6_final.spef \
+	$(eco_round_base.$(1).$(2)) flow/eco.tcl $(BACKEND_COMMON) $(eco_sdc.$(1))
+eco_$(1)_round$(2)_products = $(call eco_round_views,$(1),$(2))
+eco_$(1)_round$(2)_settings = FLOW_HOME
+STAMPED_STAGES += eco_$(1)_round$(2)
+eco-$(1)-round$(2): $(call eco_round_views,$(1),$(2)) $(call eco_round_dir,$(1),$(2))/reports/6_eco_worst_paths.txt
+$(call eco_round_views,$(1),$(2)) &: | $$(eco_$(1)_round$(2)_inputs)
+	mkdir -p $(eco_dir.$(1))/logs
+	env ECO_STEPPING=$(1) ECO_START=$(eco_round_start.$(1).$(2)) ECO_RESULTS=$(call eco_round_dir,$(1),$(2)) \
+	  ECO_ROUND=$(2) ECO_BASE=$(eco_round_base.$(1).$(2)) THREADS=$(THREADS) \
+	  $(ROUTER) -no_init -exit flow/eco.tcl 2>&1 | tee $(eco_dir.$(1))/logs/round$(2).log; \
+	  status=$$$${PIPESTATUS[0]}; if [ $$$$status -ne 0 ]; then rm -f $(call eco_round_views,$(1),$(2)); fi; exit $$$$status
+$(call eco_round_dir,$(1),$(2))/reports/6_eco_worst_paths.txt: $(call eco_round_dir,$(1),$(2))/reports/6_eco_worst_paths.rpt \
+	scripts/group_paths.py
+	python3 scripts/group_paths.py $$< > $$@
 endef
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round_rule,$(round))))
+$(foreach stepping,$(ECO_STEPPINGS),$(foreach round,$(eco_rounds.$(stepping)), \
+  $(eval $(call eco_round_rule,$(stepping),$(round)))))
 
-$(ECO_GDS): | $(ECO_FINAL)/6_final.def flow/gds.py
-	mkdir -p $(ECO_LOGS)
-	python3 flow/gds.py --def $(ECO_FINAL)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(ECO_GDS_LEFS) \
-	  --gds $(ECO_GDS_CELLS) --black-box $(MACROS) --out $@ 2>&1 | tee $(ECO_LOGS)/gds.log; exit $${PIPESTATUS[0]}
-
-eco_gds_inputs = $(ECO_FINAL)/6_final.def flow/gds.py
-eco_gds_settings = ECO_GDS_LEFS ECO_GDS_CELLS MACROS
-eco_gds_products = $(ECO_GDS)
-STAMPED_STAGES += eco_gds
+# GDS of each stepping's last round
+define eco_gds_rule
+$(call eco_last_dir,$(1))/6_final.gds: | $(call eco_last_dir,$(1))/6_final.def flow/gds.py
+	mkdir -p $(eco_dir.$(1))/logs
+	python3 flow/gds.py --def $(call eco_last_dir,$(1))/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(ECO_GDS_LEFS) --gds $(ECO_GDS_CELLS) --black-box $(MACROS) --out $$@ 2>&1 \
+	  | tee $(eco_dir.$(1))/logs/gds.log; exit $$$${PIPESTATUS[0]}
+eco_gds_$(1)_inputs = $(call eco_last_dir,$(1))/6_final.def flow/gds.py
+eco_gds_$(1)_settings = ECO_GDS_LEFS ECO_GDS_CELLS MACROS
+eco_gds_$(1)_products = $(call eco_last_dir,$(1))/6_final.gds
+STAMPED_STAGES += eco_gds_$(1)
+endef
+$(foreach stepping,$(ECO_STEPPINGS),$(eval $(call eco_gds_rule,$(stepping))))
 
 # equivalence of the ECO netlist with the frozen RTL, scan_en held low
 # The reference is made from the synthesis libraries as before; the netlist's cells are read
@@ -78,22 +117,28 @@ eco-equivalence: $(NETLIST) $(ECO_NETLIST)
 # the record of every round: the cells touched and the figures before and after, to be committed
 ECO_RECORDS := $(foreach round,$(ECO_ROUNDS),runs/eco-b-round$(round)-cells.csv runs/eco-b-round$(round)-summary.txt)
 .PHONY: eco-records
-eco-records: $(foreach round,$(ECO_ROUNDS),$(call eco_round_views,$(round)))
-	$(foreach round,$(ECO_ROUNDS),cp $(call eco_round_dir,$(round))/reports/6_eco_cells.csv runs/eco-b-round$(round)-cells.csv; \
-	  cp $(call eco_round_dir,$(round))/reports/6_eco_summary.txt runs/eco-b-round$(round)-summary.txt;)
+eco-records: $(foreach round,$(ECO_ROUNDS),$(call eco_round_views,B,$(round)))
+	$(foreach round,$(ECO_ROUNDS),cp $(call eco_round_dir,B,$(round))/reports/6_eco_cells.csv runs/eco-b-round$(round)-cells.csv; \
+	  cp $(call eco_round_dir,B,$(round))/reports/6_eco_summary.txt runs/eco-b-round$(round)-summary.txt;)
 	@echo "wrote $(ECO_RECORDS)"
 
-# clock tree report of stepping B's layout, which the ECO leaves as it was
+# clock tree report of each stepping's layout, which the ECO leaves as it was
+define eco_clock_report_rule
+$(call eco_last_dir,$(1))/reports/6_clock.rpt: | $(call eco_last_dir,$(1))/6_final.odb $(call eco_last_dir,$(1))/6_final.spef \
+	scripts/clock_report.tcl $(BACKEND_COMMON) $(eco_sdc.$(1))
+	mkdir -p $(eco_dir.$(1))/logs $$(@D)
+	env FLOW_RESULTS=$(call eco_last_dir,$(1)) THREADS=$(THREADS) CLOCK_REPORT=$$@ CLOCK_FUNC_SDC=$(eco_sdc.$(1)) \
+	  $(ROUTER) -no_init -exit scripts/clock_report.tcl 2>&1 | tee $(eco_dir.$(1))/logs/clock_report.log; exit $$$${PIPESTATUS[0]}
+eco_clock_report_$(1)_inputs = $(call eco_last_dir,$(1))/6_final.odb $(call eco_last_dir,$(1))/6_final.spef \
+	scripts/clock_report.tcl $(BACKEND_COMMON) $(eco_sdc.$(1))
+eco_clock_report_$(1)_products = $(call eco_last_dir,$(1))/reports/6_clock.rpt
+STAMPED_STAGES += eco_clock_report_$(1)
+endef
+$(foreach stepping,$(ECO_STEPPINGS),$(eval $(call eco_clock_report_rule,$(stepping))))
 ECO_CLOCK_REPORT := $(ECO_FINAL)/reports/6_clock.rpt
-.PHONY: clock-report-b
+.PHONY: clock-report-b clock-report-c
 clock-report-b: $(ECO_CLOCK_REPORT)
-$(ECO_CLOCK_REPORT): | $(ECO_FINAL)/6_final.odb $(ECO_FINAL)/6_final.spef scripts/clock_report.tcl $(BACKEND_COMMON) $(FUNC_B_SDC)
-	mkdir -p $(ECO_LOGS) $(dir $@)
-	env FLOW_RESULTS=$(ECO_FINAL) THREADS=$(THREADS) CLOCK_REPORT=$@ CLOCK_FUNC_SDC=$(FUNC_B_SDC) \
-	  $(ROUTER) -no_init -exit scripts/clock_report.tcl 2>&1 | tee $(ECO_LOGS)/clock_report.log; exit $${PIPESTATUS[0]}
-eco_clock_report_inputs = $(ECO_FINAL)/6_final.odb $(ECO_FINAL)/6_final.spef scripts/clock_report.tcl $(BACKEND_COMMON) $(FUNC_B_SDC)
-eco_clock_report_products = $(ECO_CLOCK_REPORT)
-STAMPED_STAGES += eco_clock_report
+clock-report-c: $(ECO_C_FINAL)/reports/6_clock.rpt
 
 # small picture of stepping B's routed block, for the README
 ROUTED_PICTURE_B := doc/images/routed_b_small.png

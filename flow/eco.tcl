@@ -1,30 +1,40 @@
-# Lufira-HMR stepping B timing ECO, one round
-# Round 1 starts from the routed stepping A database, and each later round from the round
-# before it. Every round is counted against stepping A's own cells, so that the cells touched
-# over all rounds together stay within the specification's 5%.
+# Lufira-HMR timing ECO of a stepping, one round
+# Stepping B's round 1 starts from the routed stepping A database, stepping C's round 1 from
+# stepping B's last round, and each later round from the round before it. Every round is
+# counted against stepping A's own cells, so that the cells touched over all rounds of a
+# stepping together, and those of the steppings it starts from, stay within the
+# specification's 5%.
 
 source [file join [file dirname [info script]] scenes.tcl]
 set_thread_count $thread_count
 
-# folders, round and constraints of the stepping
+# stepping, folders, round and constraints
+set stepping [expr {[info exists ::env(ECO_STEPPING)] ? $::env(ECO_STEPPING) : "B"}]
 set start_dir [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "build/flow"}]
 set eco_dir [expr {[info exists ::env(ECO_RESULTS)] ? $::env(ECO_RESULTS) : "build/eco/round1"}]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set base_record [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : ""}]
-set func_sdc constraints/lufira_hmr_func_b.sdc
+set func_sdc [dict get {B constraints/lufira_hmr_func_b.sdc C constraints/lufira_hmr_func_c.sdc} $stepping]
 set mode_sdcs [list func $func_sdc shift constraints/lufira_hmr_shift.sdc]
 set fill_cells [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag }]]
 
 # Settings of each round: the setup margin aimed at, and the threshold voltages offered
-# Round 1 sizes within the base stepping's RVT and LVT cells. Round 2 also offers SLVT, since
-# the worst paths of round 1 are chains of single-fanout LVT gates behind a LIST macro's output,
-# where a larger cell gains little and a faster flavour gains on every stage.
-set round_settings {
-  1 {setup_margin 10 extra_vts {} sizing_first 0}
-  2 {setup_margin 20 extra_vts {SL} sizing_first 1}
+# Stepping B's round 1 sizes within the base stepping's RVT and LVT cells. Its round 2 also
+# offers SLVT, since the worst paths of round 1 are chains of single-fanout LVT gates behind a
+# LIST macro's output, where a larger cell gains little and a faster flavour gains on every
+# stage. Stepping C starts on stepping B's SLVT cells, so every round of it offers SLVT.
+set stepping_rounds {
+  B {
+    1 {setup_margin 10 extra_vts {} sizing_first 0}
+    2 {setup_margin 20 extra_vts {SL} sizing_first 1}
+  }
+  C {
+    1 {setup_margin 20 extra_vts {SL} sizing_first 1}
+  }
 }
+set round_settings [dict get $stepping_rounds $stepping]
 if {![dict exists $round_settings $round]} {
-  error "the ECO has no settings for round $round"
+  error "stepping $stepping has no settings for round $round"
 }
 set setup_margin [dict get $round_settings $round setup_margin]
 set sizing_first [dict get $round_settings $round sizing_first]
@@ -48,7 +58,9 @@ foreach tag $extra_vts {
 proc load_scenes_with_flavours {stage} {
   read_db $::results_dir/$stage.odb
   foreach lef $::extra_lefs {
-    read_lef -library $lef
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+      read_lef -library $lef
+    }
   }
   foreach lib [concat $::slow_cell_libs $::fast_cell_libs $::macro_libs] {
     read_liberty $lib
@@ -65,7 +77,7 @@ proc load_scenes_with_flavours {stage} {
   set_extraction_rules_file $::platform_dir/rcx_patterns.rules
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
-puts "ECO round $round from $start_dir: setup margin $setup_margin ps, threshold voltages\
+puts "stepping $stepping ECO round $round from $start_dir: setup margin $setup_margin ps, threshold voltages\
   [concat $vt_tags $extra_vts]"
 
 # Read the routed database and its extracted wires
@@ -82,8 +94,9 @@ file mkdir $reports_dir
 set clock_tree_built 1
 read_modes
 read_spef $start_dir/6_final.spef
-set before [report_scenes "round $round start at the stepping B period, extracted"]
-write_stage_report $reports_dir/6_eco_start.rpt "round $round start at the stepping B period, extracted"
+set period [get_property [get_clocks core_clk] period]
+set before [report_scenes "round $round start at the stepping $stepping period, extracted"]
+write_stage_report $reports_dir/6_eco_start.rpt "round $round start at the stepping $stepping period, extracted"
 
 # Read the wires again, since the report's limit check reads the constraints anew
 read_spef $start_dir/6_final.spef
@@ -99,14 +112,14 @@ foreach inst [[block] getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Stepping A's cells, against which every round counts: round 1 writes them for the rounds
-# after it, and each later round reads them back
+# Stepping A's cells, against which every round counts: stepping B's round 1 writes them for
+# the rounds after it, and every later round reads them back
 file mkdir $eco_dir
-if {$round == 1} {
+if {$round == 1 && $stepping eq "B"} {
   set base_cells $start_cells
 } else {
   if {$base_record eq "" || ![file exists $base_record]} {
-    error "round $round needs stepping A's cell record from round 1 (ECO_BASE)"
+    error "stepping $stepping round $round needs stepping A's cell record from stepping B's round 1 (ECO_BASE)"
   }
   set base_cells {}
   set channel [open $base_record]
@@ -458,29 +471,38 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 extract_parasitics
 write_spef $eco_dir/6_final.spef
 read_spef $eco_dir/6_final.spef
-set after [report_scenes "stepping B layout, extracted"]
+set after [report_scenes "stepping $stepping layout, extracted"]
 report_macro_clocks $clock_port
-write_stage_report $reports_dir/6_final.rpt "stepping B, routed, extracted"
+write_stage_report $reports_dir/6_final.rpt "stepping $stepping, routed, extracted"
 
 # Compare the extracted figures before and after the round, in the log and in a summary
 set_mode func
-set lines [list "# generated by flow/eco.tcl: round $round of the stepping B ECO, extracted by the flow" \
+set lines [list "# generated by flow/eco.tcl: round $round of the stepping $stepping ECO, extracted by the flow" \
   "round $round from $start_dir at [get_property [get_clocks core_clk] period] ps" \
   [format "cells touched in the round: %d; by all rounds together: %d of %d allowed (%.2f%% of %d, budget 5%%)" \
     [touched_count $changes] $all_touched $budget [expr {100.0 * $all_touched / [dict size $base_cells]}] \
     [dict size $base_cells]] \
-  [format "%-12s %19s %19s %19s" scene "setup WNS ps" "setup TNS ps" "hold WNS ps"]]
+  [format "%-12s %19s %19s %19s %19s" scene "setup WNS ps" "setup TNS ps" "hold WNS ps" "hold TNS ps"]]
 foreach scene $scene_names {
-  lassign [dict get $before $scene] setup_before total_before hold_before
-  lassign [dict get $after $scene] setup_after total_after hold_after
-  lappend lines [format "%-12s %8.1f -> %8.1f %8.1f -> %8.1f %8.1f -> %8.1f" $scene \
-    $setup_before $setup_after $total_before $total_after $hold_before $hold_after]
+  lassign [dict get $before $scene] setup_before total_before hold_before hold_total_before
+  lassign [dict get $after $scene] setup_after total_after hold_after hold_total_after
+  lappend lines [format "%-12s %8.1f -> %8.1f %8.1f -> %8.1f %8.1f -> %8.1f %8.1f -> %8.1f" $scene \
+    $setup_before $setup_after $total_before $total_after $hold_before $hold_after \
+    $hold_total_before $hold_total_after]
 }
 set channel [open $reports_dir/6_eco_summary.txt w]
 puts $channel [join $lines \n]
 close $channel
-puts "-- stepping B, before and after round $round"
+puts "-- stepping $stepping, before and after round $round"
 puts [join [lrange $lines 1 end] \n]
+
+# Write the worst setup paths at the slow corner in nanoseconds, for scripts/group_paths.py
+set_cmd_units -time ns -capacitance fF
+report_checks -path_delay max -scenes func_slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew input_pins} -digits 4 > $reports_dir/6_eco_worst_paths.rpt
+set_cmd_units -time ps -capacitance fF
+puts "wrote $reports_dir/6_eco_worst_paths.rpt"
+
 set worst_setup [tcl::mathfunc::min {*}[lmap {scene figures} $after { lindex $figures 0 }]]
 set worst_hold [tcl::mathfunc::min {*}[lmap {scene figures} $after { lindex $figures 2 }]]
 # Only the last round must meet timing, since an earlier one hands its misses on.
@@ -488,7 +510,7 @@ set last_round [tcl::mathfunc::max {*}[dict keys $round_settings]]
 if {$worst_setup < 0 || $worst_hold < 0} {
   set miss [format "setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
   if {$round == $last_round} {
-    error "the ECO layout misses timing at 0.962 ns: $miss"
+    error [format "the ECO layout misses timing at %.3f ns: %s" [expr {$period / 1000.0}] $miss]
   }
-  puts "round $round leaves $miss at 0.962 ns to round [expr {$round + 1}]"
+  puts [format "round %d leaves %s at %.3f ns to round %d" $round $miss [expr {$period / 1000.0}] [expr {$round + 1}]]
 }

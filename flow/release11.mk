@@ -17,6 +17,7 @@ R11_FLOW := $(R11)/flow
 R11_NETLIST := $(R11_FLOW)/1_synth.v
 SIGNOFF_11 := signoff/lufira_hmr_11.toml
 SIGNOFF_11_B := signoff/lufira_hmr_11_b.toml
+SIGNOFF_11_C := signoff/lufira_hmr_11_c.toml
 
 # Stepping A of release 1.1 is laid out by the flow from the new RTL on release 1.0's outline,
 # in release 1.1's flow folder, and then takes its spare cells and their routing into its
@@ -30,7 +31,7 @@ R11_FINAL_VIEWS := $(R11_FINAL)/6_final.odb $(R11_FINAL)/6_final.def $(R11_FINAL
 R11_FINAL_GDS := $(R11_FINAL)/6_final.gds
 r11_flow_make = env FLOORPLAN_OUTLINE_DEF=$(START_DEF) $(MAKE) --no-print-directory BUILD=$(R11) \
 	RTL_FILES='$(R11_RTL_FILES)' FLOORPLAN_SCRIPT=floorplan_keep
-r11_make = $(MAKE) --no-print-directory BUILD=$(R11) RTL_FILES='$(R11_RTL_FILES)' \
+r11_make = $(MAKE) --no-print-directory BUILD=$(R11) RTL_FILES='$(R11_RTL_FILES)' STEPPINGS='A B C' \
 	FLOW_DIR=$(R11_FINAL) NETLIST=$(R11_NETLIST) $(foreach file,$(R11_FINAL_VIEWS) $(R11_FINAL_GDS),-o $(file))
 
 .PHONY: r11-source r11-synth r11-equivalence r11-bench r11-bench-ci
@@ -117,13 +118,16 @@ r11-bench-ci: $(R11_SOURCES)
 r11-final-equivalence:
 	$(equivalence_command) $(R11)/final_equivalence $(R11_NETLIST) $(R11_FINAL)/6_final.v $(R11)/synth/stages scan
 
-# Stepping B of release 1.1: the timing ECO rounds, their GDS, equivalence and both steppings'
-# views, all made by the second make
-.PHONY: r11-eco r11-views
+# Steppings B and C of release 1.1's database: the timing ECO rounds, their GDS, equivalence
+# and the three steppings' views, all made by the second make
+.PHONY: r11-eco r11-eco-c r11-views
 r11-eco: $(R11_FINAL_VIEWS) $(R11_FINAL_GDS)
 	$(r11_make) eco
 
-r11-views: r11-eco
+r11-eco-c: r11-eco
+	$(r11_make) eco-c
+
+r11-views: r11-eco-c
 	$(r11_make) views
 
 # equivalence of stepping B's netlist with the synthesized netlist, scan_en held low, which
@@ -135,9 +139,20 @@ r11-eco-equivalence: EQUIVALENCE_LIBERTY = $(ECO_LIBERTY)
 r11-eco-equivalence:
 	$(equivalence_command) $(R11)/eco/equivalence $(R11_NETLIST) $(R11_ECO_NETLIST) $(R11)/synth/stages scan
 
-# Sign-off of both steppings of release 1.1, with the project's own checks of each
+# equivalence of stepping C's netlist with the synthesized netlist, scan_en held low, as for
+# stepping B
+R11_ECO_C_FINAL := $(R11)/eco-c/round$(lastword $(eco_rounds.C))
+R11_ECO_C_NETLIST := $(R11_ECO_C_FINAL)/6_final.v
+.PHONY: r11-eco-equivalence-c
+r11-eco-equivalence-c: EQUIVALENCE_LIBERTY = $(ECO_LIBERTY)
+r11-eco-equivalence-c:
+	$(equivalence_command) $(R11)/eco-c/equivalence $(R11_NETLIST) $(R11_ECO_C_NETLIST) $(R11)/synth/stages scan
+
+# Sign-off of the three steppings of release 1.1's database, with the project's own checks of
+# each
 SIGNOFF_11_OUT := $(BUILD)/signoff/release-1.1-a
 SIGNOFF_11_B_OUT := $(BUILD)/signoff/release-1.1-b
+SIGNOFF_11_C_OUT := $(BUILD)/signoff/release-1.1-c
 R11_CHECKS := $(R11)/checks
 R11_ECO_NETLIST := $(R11)/eco/round2/6_final.v
 signoff_checks.A-1.1 := final-equivalence signoff scan_shift reset_xcheck vt_share check_floorplan clock-report views
@@ -157,26 +172,42 @@ signoff_command.B-1.1.vt_share = $(MAKE) --no-print-directory vt_share VT_NETLIS
 signoff_command.B-1.1.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11)/eco/round2/6_final.def START_DEF=$(R11_FLOW)/2_5_scan.def
 signoff_command.B-1.1.clock-report = $(r11_make) clock-report-b
 signoff_command.B-1.1.views = $(r11_make) check_views STEPPING=B
+signoff_checks.C-1.1 := eco-equivalence signoff scan_shift vt_share check_floorplan clock-report views
+signoff_command.C-1.1.eco-equivalence = $(MAKE) --no-print-directory r11-eco-equivalence-c
+signoff_command.C-1.1.signoff = flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_11_C) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_11_C_OUT)
+signoff_command.C-1.1.scan_shift = $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(R11_ECO_C_NETLIST) CHECKS_DIR=$(R11_CHECKS)/C
+signoff_command.C-1.1.vt_share = $(MAKE) --no-print-directory vt_share VT_NETLIST=$(R11_ECO_C_NETLIST)
+signoff_command.C-1.1.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11_ECO_C_FINAL)/6_final.def START_DEF=$(R11_FLOW)/2_5_scan.def
+signoff_command.C-1.1.clock-report = $(r11_make) clock-report-c
+signoff_command.C-1.1.views = $(r11_make) check_views STEPPING=C
 
-# Records of release 1.1 to be committed: the spare cells by instance and each stepping B
-# round's cells and summary
+# Records of release 1.1's database to be committed: the spare cells by instance, and each
+# stepping B and C round's cells, summary and grouped worst paths
+# (stepping C's under release 1.2, which adds it)
+r11_round_records = $(foreach round,$(eco_rounds.$(1)),$(foreach file,cells.csv summary.txt worst-paths.txt, \
+	runs/$(2)-round$(round)-$(file)))
 R11_RECORDS := runs/release-1.1-spares.csv runs/release-1.1-spares-summary.txt \
-	$(foreach round,$(ECO_ROUNDS),runs/release-1.1-eco-b-round$(round)-cells.csv runs/release-1.1-eco-b-round$(round)-summary.txt)
+	$(call r11_round_records,B,release-1.1-eco-b) $(call r11_round_records,C,release-1.2-eco-c)
+r11_copy_round = cp $(R11)/$(3)/round$(1)/reports/6_eco_cells.csv runs/$(2)-round$(1)-cells.csv; \
+	cp $(R11)/$(3)/round$(1)/reports/6_eco_summary.txt runs/$(2)-round$(1)-summary.txt; \
+	cp $(R11)/$(3)/round$(1)/reports/6_eco_worst_paths.txt runs/$(2)-round$(1)-worst-paths.txt;
 .PHONY: r11-records
-r11-records: r11-eco
+r11-records: r11-eco-c
 	cp $(R11_SPARES)/reports/spares.csv runs/release-1.1-spares.csv
 	cp $(R11_SPARES)/reports/spares_summary.txt runs/release-1.1-spares-summary.txt
-	$(foreach round,$(ECO_ROUNDS),cp $(R11)/eco/round$(round)/reports/6_eco_cells.csv runs/release-1.1-eco-b-round$(round)-cells.csv; \
-	  cp $(R11)/eco/round$(round)/reports/6_eco_summary.txt runs/release-1.1-eco-b-round$(round)-summary.txt;)
+	$(foreach round,$(eco_rounds.B),$(call r11_copy_round,$(round),release-1.1-eco-b,eco))
+	$(foreach round,$(eco_rounds.C),$(call r11_copy_round,$(round),release-1.2-eco-c,eco-c))
 	@echo "wrote $(R11_RECORDS)"
 
 # Pictures of release 1.1: stepping A with its spare cells highlighted, and a small one of
 # stepping B for the README
 .PHONY: r11-pictures
-r11-pictures: r11-eco
+r11-pictures: r11-eco-c
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11_FINAL)/6_final.def PICTURE_PNG=doc/images/release-1.1-spares.png \
 	  PICTURE_LISTS=$(R11_SPARES)/reports/spares.txt openroad -gui -no_splash -no_init flow/picture_eco.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11)/eco/round2/6_final.def PICTURE_PNG=doc/images/routed_b_small.png \
+	  PICTURE_WIDTH=600 openroad -no_init -exit flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11_ECO_C_FINAL)/6_final.def PICTURE_PNG=doc/images/routed_c_small.png \
 	  PICTURE_WIDTH=600 openroad -no_init -exit flow/picture.tcl
 
 # Size of a functional patch of release 1.0's layout: the cones of release 1.1's synthesized
@@ -188,3 +219,25 @@ r11-patch-size: $(NETLIST) $(FINAL_NETLIST)
 	mkdir -p $(R11)/patch
 	python3 scripts/eco_cones.py $(NETLIST) $(R11_NETLIST) --liberty '$(LIBERTY)' --routed $(FINAL_NETLIST) \
 	  --top $(TOP) --patch $(R11)/patch/patch.tcl --summary $(R11)/patch/summary.txt --proof-seconds 600
+
+# Worst setup paths of stepping A's and stepping B's layouts at stepping C's period, to plan
+# its rounds: each sign-off run's SS extraction and SDC, with the period and the port budgets,
+# which are shares of it, set to 0.926 ns, grouped by cause into runs/
+R11_C_PLAN := $(R11)/eco-c-plan
+r11_c_plan_netlist.a := $(R11_FINAL)/6_final.v
+r11_c_plan_netlist.b := $(R11_ECO_NETLIST)
+r11_c_plan_run.a := $(SIGNOFF_11_OUT)
+r11_c_plan_run.b := $(SIGNOFF_11_B_OUT)
+.PHONY: r11-c-start-paths
+r11-c-start-paths:
+	$(foreach stepping,a b,mkdir -p $(R11_C_PLAN)/$(stepping) && \
+	  sed -e 's/-period 1\.000000 /-period 0.926000 /; s/-period 0\.962000 /-period 0.926000 /' \
+	    -e 's/^\(set_[a-z]*put_delay\) 0\.\(400000\|384800\) /\1 0.370400 /' \
+	    -e 's/^\(set_[a-z]*put_delay\) 0\.\(450000\|432900\) /\1 0.416700 /' \
+	    $(r11_c_plan_run.$(stepping))/timing/func/SS/effective.sdc > $(R11_C_PLAN)/$(stepping)/func_926.sdc && \
+	  grep -q -- '-period 0.926000 ' $(R11_C_PLAN)/$(stepping)/func_926.sdc && \
+	  env PATHS_NETLIST=$(r11_c_plan_netlist.$(stepping)) PATHS_SDC=$(R11_C_PLAN)/$(stepping)/func_926.sdc \
+	    PATHS_SPEF=$(r11_c_plan_run.$(stepping))/parasitics/SS.spef PATHS_REPORT=$(R11_C_PLAN)/$(stepping)/worst_paths.rpt \
+	    PATHS_COUNT=100 sta -no_init -exit scripts/worst_paths.tcl && \
+	  python3 scripts/group_paths.py $(R11_C_PLAN)/$(stepping)/worst_paths.rpt > runs/release-1.2-start-paths-$(stepping).txt &&) true
+	@echo "wrote runs/release-1.2-start-paths-a.txt and runs/release-1.2-start-paths-b.txt"

@@ -1,13 +1,17 @@
-# Lufira-HMR hand-off views of both steppings
-# build/views/A holds stepping A's views, from the routed database at 1.000 ns, and
-# build/views/B stepping B's, from the last ECO round's at 0.962 ns.
+# Lufira-HMR hand-off views of the steppings
+# build/views/A holds stepping A's views, from the routed database at 1.000 ns,
+# build/views/B stepping B's, from its last ECO round's at 0.962 ns, and build/views/C
+# stepping C's, from its last ECO round's at 0.926 ns. Release 1.0 has no stepping C, so its
+# build leaves it out.
 
 VIEWS_DIR := $(BUILD)/views
-STEPPINGS := A B
+STEPPINGS ?= A B
 view_source.A := $(FLOW_DIR)
 view_source.B := $(ECO_FINAL)
+view_source.C := $(ECO_C_FINAL)
 view_gds.A := $(FINAL_GDS)
 view_gds.B := $(ECO_GDS)
+view_gds.C := $(ECO_C_GDS)
 
 view_dir = $(VIEWS_DIR)/$(1)
 view_sdc = $(VIEWS_DIR)/$(1)/timing_model.sdc
@@ -24,8 +28,7 @@ write_view = mkdir -p $(FLOW_LOGS) && env FLOW_RESULTS=$(view_source.$(1)) THREA
 .PHONY: views check_views check_views_bad
 
 views: $(VIEW_FILES) $(VIEW_LEF_DIFF)
-	$(MAKE) --no-print-directory check_views STEPPING=A
-	$(MAKE) --no-print-directory check_views STEPPING=B
+	$(foreach stepping,$(STEPPINGS),$(MAKE) --no-print-directory check_views STEPPING=$(stepping) || exit 1;)
 
 define stepping_views
 # The final SDC without its driving cells, which name the slow library and would be
@@ -62,14 +65,17 @@ $(foreach stepping,$(STEPPINGS),$(call view_copies,$(stepping))):
 	mkdir -p $(@D)
 	cp $< $@
 
-# Whether the two steppings' abstracts are the same, which the ECO's frozen outline, pins and
-# grid should give: the diff is kept in the build, and both abstracts ship.
-$(VIEW_LEF_DIFF): $(call view_lef,A) $(call view_lef,B)
-	@if diff $^ > $@.body; then \
-	  echo "the abstracts of stepping A and stepping B are identical ($(notdir $(call view_lef,A)), $$(wc -l < $<) lines)" > $@; \
-	else \
-	  { echo "the abstracts of stepping A and stepping B differ:"; cat $@.body; } > $@; \
-	fi; rm -f $@.body; cat $@
+# Whether the ECO steppings' abstracts are the same as stepping A's, which the ECO's frozen
+# outline, pins and grid should give: the diffs are kept in the build, and every abstract ships.
+$(VIEW_LEF_DIFF): $(foreach stepping,$(STEPPINGS),$(call view_lef,$(stepping)))
+	@rm -f $@
+	@for stepping in $(filter-out A,$(STEPPINGS)); do \
+	  if diff $(call view_lef,A) $(VIEWS_DIR)/$$stepping/$(TOP).lef > $@.body; then \
+	    echo "the abstracts of stepping A and stepping $$stepping are identical ($(TOP).lef, $$(wc -l < $(call view_lef,A)) lines)" >> $@; \
+	  else \
+	    { echo "the abstracts of stepping A and stepping $$stepping differ:"; cat $@.body; } >> $@; \
+	  fi; \
+	done; rm -f $@.body; cat $@
 
 # Read a stepping's views back: the abstract and both models must carry the netlist's ports,
 # the models their arcs, and a top with one instance must time through them.
