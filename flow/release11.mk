@@ -172,7 +172,7 @@ signoff_command.B-1.1.vt_share = $(MAKE) --no-print-directory vt_share VT_NETLIS
 signoff_command.B-1.1.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11)/eco/round2/6_final.def START_DEF=$(R11_FLOW)/2_5_scan.def
 signoff_command.B-1.1.clock-report = $(r11_make) clock-report-b
 signoff_command.B-1.1.views = $(r11_make) check_views STEPPING=B
-signoff_checks.C-1.1 := eco-equivalence signoff scan_shift vt_share check_floorplan clock-report views
+signoff_checks.C-1.1 := eco-equivalence signoff scan_shift vt_share check_floorplan clock-report views pin-order
 signoff_command.C-1.1.eco-equivalence = $(MAKE) --no-print-directory r11-eco-equivalence-c
 signoff_command.C-1.1.signoff = flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_11_C) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_11_C_OUT)
 signoff_command.C-1.1.scan_shift = $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(R11_ECO_C_NETLIST) CHECKS_DIR=$(R11_CHECKS)/C
@@ -180,6 +180,7 @@ signoff_command.C-1.1.vt_share = $(MAKE) --no-print-directory vt_share VT_NETLIS
 signoff_command.C-1.1.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(R11_ECO_C_FINAL)/6_final.def START_DEF=$(R11_FLOW)/2_5_scan.def
 signoff_command.C-1.1.clock-report = $(r11_make) clock-report-c
 signoff_command.C-1.1.views = $(r11_make) check_views STEPPING=C
+signoff_command.C-1.1.pin-order = $(MAKE) --no-print-directory r11-pin-order
 
 # Records of release 1.1's database to be committed: the spare cells by instance, and each
 # stepping B and C round's cells, summary and grouped worst paths
@@ -199,16 +200,21 @@ r11-records: r11-eco-c
 	$(foreach round,$(eco_rounds.C),$(call r11_copy_round,$(round),release-1.2-eco-c,eco-c))
 	@echo "wrote $(R11_RECORDS)"
 
-# Pictures of release 1.1: stepping A with its spare cells highlighted, and a small one of
-# stepping B for the README
+# Pictures of release 1.1's database: stepping A with its spare cells highlighted, a small one
+# of stepping B for the README, and stepping C with the cells that stepping B's rounds touched
+# in the first colour and those that only stepping C's touched in the second
 .PHONY: r11-pictures
 r11-pictures: r11-eco-c
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11_FINAL)/6_final.def PICTURE_PNG=doc/images/release-1.1-spares.png \
 	  PICTURE_LISTS=$(R11_SPARES)/reports/spares.txt openroad -gui -no_splash -no_init flow/picture_eco.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11)/eco/round2/6_final.def PICTURE_PNG=doc/images/routed_b_small.png \
 	  PICTURE_WIDTH=600 openroad -no_init -exit flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11_ECO_C_FINAL)/6_final.def PICTURE_PNG=doc/images/routed_c_small.png \
-	  PICTURE_WIDTH=600 openroad -no_init -exit flow/picture.tcl
+	grep -hv '^#\|^instance,' $(foreach round,$(eco_rounds.B),$(R11)/eco/round$(round)/reports/6_eco_cells.csv) \
+	  | cut -d, -f1 | sort -u > $(R11)/eco-c/cells_b.txt
+	grep -hv '^#\|^instance,' $(foreach round,$(eco_rounds.C),$(R11)/eco-c/round$(round)/reports/6_eco_cells.csv) \
+	  | cut -d, -f1 | sort -u | comm -23 - $(R11)/eco-c/cells_b.txt > $(R11)/eco-c/cells_c.txt
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R11_ECO_C_FINAL)/6_final.def PICTURE_PNG=doc/images/release-1.2-eco-c.png \
+	  PICTURE_LISTS="$(R11)/eco-c/cells_b.txt $(R11)/eco-c/cells_c.txt" openroad -gui -no_splash -no_init flow/picture_eco.tcl
 
 # Size of a functional patch of release 1.0's layout: the cones of release 1.1's synthesized
 # netlist that no net of release 1.0's netlist provably equals, which a patch would have to
@@ -241,3 +247,14 @@ r11-c-start-paths:
 	    PATHS_COUNT=100 sta -no_init -exit scripts/worst_paths.tcl && \
 	  python3 scripts/group_paths.py $(R11_C_PLAN)/$(stepping)/worst_paths.rpt > runs/release-1.2-start-paths-$(stepping).txt &&) true
 	@echo "wrote runs/release-1.2-start-paths-a.txt and runs/release-1.2-start-paths-b.txt"
+
+# The pin order of each stepping's routed DEF, written under the build and compared with the
+# committed doc/pin_order.csv, which must be unchanged since release 1.0
+R11_PIN_ORDER_DEFS := A:$(R11_FINAL)/6_final.def B:$(R11_ECO_NETLIST:.v=.def) C:$(R11_ECO_C_FINAL)/6_final.def
+.PHONY: r11-pin-order
+r11-pin-order:
+	mkdir -p $(R11)/pin_order
+	$(foreach entry,$(R11_PIN_ORDER_DEFS),tclsh scripts/pin_order.tcl $(lastword $(subst :, ,$(entry))) \
+	  $(R11)/pin_order/$(firstword $(subst :, ,$(entry))).csv && \
+	  cmp doc/pin_order.csv $(R11)/pin_order/$(firstword $(subst :, ,$(entry))).csv && \
+	  echo "PASS pin-order: stepping $(firstword $(subst :, ,$(entry))) gives doc/pin_order.csv" &&) true
