@@ -6,7 +6,8 @@ with its failing case, its severity, the fix now in the specification (or the re
 and the test or run that covers it. R1 to R12 were found in the first plan and R13 to R17 in
 the revised plan. C1 and C2 record two architectural changes made while fixing them, with their
 reasons, and C3 records a restriction of the completion bank. D1 to D5 and W1 to W3 were
-found in the change of release 1.1. A bench run is named by its
+found in the change of release 1.1. E1 to E4 were found in a change that was reviewed and
+not made. A bench run is named by its
 ``+test`` plusarg, followed by the case inside it. The bench checks every beat against the
 reference model (tb/hmr_reference.sv), and the protocol models in model/ run with ``make
 model``.
@@ -530,3 +531,67 @@ counterexample trace.
      - Bench run walker, a chain that loops through a line without data entries: Completer
        Abort after 255 crossings, and the next read hits from the unchanged cursor. Walk
        model, the cursor checked after every read.
+
+Review of the stored-end change (not made)
+------------------------------------------
+
+A change was reviewed that would restore release 1.0's in-order full rate: a stored end of
+64 bits and a valid bit for each context, carried into the first step of the next walk, on
+an outline taken from committed settings. The review read the requirements, the plan and
+release 1.1's specification, and its first finding stopped the change. The change was not
+made, so no run covers E3 and E4. They are kept for any later change of the walker or the
+outline. The area figures of E1 were checked against the floorplan check's report of
+release 1.1's stepping A (52.54% of 52,037.8 um2, 7,959 um2 of cells and 19,382 um2 of
+macros), which gives a start of about 54.0% with the change, not 53.4%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The frozen core of 52,037.8 um2 (5,343 sites by 668 rows) starts at 52.54%, with
+       7,959 um2 of cells and 19,382 um2 of macros. The floorplan check allows 52% +/- 1%,
+       which leaves 239 um2. The 780 stored-end flops take about 284 um2 as scan flops
+       (``SDFHx1``, 0.365 um2 each), and their select and enable logic about 470 um2 more,
+       so the start would be about 54.0%.
+     - Serious
+     - Not made. The outline is frozen, and fewer contexts would remove function. The
+       cursor rule stays a stated restriction, and the specification and the README give
+       this reason.
+     - The floorplan check's utilization item, on every layout.
+   * - E2
+     - An outline committed as 292.8 x 184.7 um is not release 1.0's die of 292.842 x
+       184.680 um (core of 5,343 sites by 668 rows), so the frozen outline and pins fail by
+       42 nm and 20 nm and the east pins move.
+     - Serious
+     - A layout that takes its outline from settings must commit release 1.0's die
+       exactly, and must stop when the core is not a whole number of sites and rows.
+     - Sign-off's frozen outline, pins and pin order.
+   * - E3
+     - A figure for "the read that starts where the last one ended" reads 2 for a list
+       whose next line's first entry does not continue the end (that address is in no
+       entry, so the read gets Completer Abort at edge 12), and 1 for back-to-back reads of
+       one context, which wait a cycle for the forwarded cursor.
+     - Moderate
+     - No such figure is added. An in-order figure is defined over uncontended reads that
+       start at the first byte of the next data entry in list order.
+     - None, since the change was not made.
+   * - E4
+     - The first step of a walk compares a line's first data entry with the end held in the
+       resolve registers. That end belongs to whichever read resolved just before, often of
+       another context, so a share is missed and the read gets the next host line with
+       Successful Completion.
+     - Moderate
+     - A stored end needs its own register in the walk issue stage, loaded from the cursor
+       on a first step and from the resolve registers on a further step.
+     - None, since the change was not made.
+
+The same review found sound the move-on and stored-end rules against the payload mapping in
+every case worked (shares, chain-only lines, the list's last entry and the wrap, the crossing
+limit, reads behind the cursor, failed reads, register writes, reset, cursor forwarding and a
+TX stall), the latency and ``cpld_rate_pct`` figures, and the stepping disturbance budget.

@@ -899,6 +899,13 @@ The cursor does not move on past a line whose last data entry ends inside a 64-b
 because whether the next data entry shares that line is known only once the next line is
 read. The next read of the context in list order then takes one further step.
 
+This is a restriction of the block. Release 1.0 kept full rate there, and getting it back
+would need a stored end of 64 bits and a valid bit for each of the 12 contexts, which is 780
+flops. Those take about 284 um2 as scan flops, and their select and enable logic about
+470 um2 more, while the frozen outline's starting utilization of 52.54% of the 52,037.8 um2
+core leaves only 239 um2 below the limit of 53%. The start would be about 54.0%, so the
+change was not made (Lufira-HMR design review, E1).
+
 Completer Abort is returned in these cases:
 
 - no data entry of the list holds A

@@ -137,9 +137,11 @@ this release:
 - In-order reads keep full rate only when the last data entry of each list line ends on a
   64-byte boundary: after a read that ends at such an entry inside a 64-byte line, the next
   read takes one further walk step, since the cursor cannot know whether the next entry
-  shares that line. Keeping release 1.0's behaviour would need the last entry's end for
-  every context, 768 more flops (Lufira-HMR interface, Cursor and steps, Latency and
-  throughput).
+  shares that line. Keeping release 1.0's behaviour would need a stored end and a valid
+  bit for every context, 780 flops. As scan flops they take about 284 um2, with about
+  470 um2 of select and enable logic, and the frozen outline's 52% +/- 1% starting
+  utilization leaves 239 um2 (52.54% of 52,037.8 um2 now), so the change was not made
+  (Lufira-HMR interface, Cursor and steps; Lufira-HMR design review, E1).
 - While three or more reads that fail after their first chunk wait for bank issue, no
   further read is taken, so a stream of such reads is held to fewer than 512 outstanding
   (Lufira-HMR interface, Ordering and shared resources).
