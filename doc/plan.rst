@@ -704,7 +704,19 @@ changed in threshold voltage, added or moved. The routed build of commit 62077f5
 57,937 standard cells besides taps and fillers, so the budget is 2,896. Each round is a script
 that is proved equivalent to the frozen netlist and signed off again at 0.962 ns, with its
 own sign-off configuration that includes the same limits and a frozen table. SLVT cells stay
-at or below 25% of all cells in both steppings.
+at or below 25% of all cells in every stepping.
+
+Stepping C
+----------
+
+Stepping C, added in release 1.2, closes timing at 0.926 ns (1.08 GHz) in the same way, on
+release 1.1's routed stepping A database. It starts from stepping B's last round, so
+stepping B's cells count in its budget, which is 5% of stepping A's 64,714 standard cells
+besides taps and fillers, 3,235 cells. The uncertainty, the on-chip variation and the port
+budgets as shares of the period are those of stepping A, so the west-edge ports get 370 ps
+and the east-edge ports 417 ps. Hold is repaired within the same budget, and the static drop
+must stay within 2% a rail with the workload run at 0.926 ns. No flop or pin changes, so
+latency in cycles, throughput and the pin order are those of release 1.1.
 
 Protocol models
 ---------------

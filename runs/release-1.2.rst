@@ -6,6 +6,77 @@ on release 1.1's routed stepping A database, made by the same script as stepping
 changes nothing else: RTL, bench, floorplan, macros, pins, power grid, outline and flops are
 release 1.1's. Steppings A and B are built and signed off as in release 1.1.
 
+Run R5
+------
+
+Run R5 is the closing run of release 1.2. It was made on one clean clone of commit bf287ee
+beside the locked limits (so that sign-off's ``lock`` line compares them), with ``build/``
+linked to an empty folder under /var/cache and the thread count pinned. The release commit
+adds only records and documents to bf287ee. Steps, with their wall times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Wall time
+   * - 1
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``: release 1.0's synthesis, scan
+       floorplan and stepping A to its routed views; release 1.1's sources, synthesis,
+       layout and spares, stepping B's rounds 1 and 2, stepping C's round 1 and the views of
+       the three steppings (together about 19 min); the sign-off and own checks of stepping
+       A (about 24 min), stepping B (about 23 min) and stepping C (about 22 min)
+     - 88 min 46 s
+   * - 2
+     - ``signoff run signoff/lufira_hmr_11.toml --release -j 7 --out
+       build/signoff/release-a-11``, started once step 1 had built the layouts
+     - 24 min 41 s
+   * - 3
+     - ``signoff run signoff/lufira_hmr_11_b.toml --release -j 7 --out
+       build/signoff/release-b-11``, started when step 2 ended
+     - 23 min 33 s
+   * - 4
+     - ``signoff run signoff/lufira_hmr_11_c.toml --release -j 8 --out
+       build/signoff/release-c-11``, started when step 1 had written stepping C's figures
+     - 21 min 42 s
+
+Step 1 ended with every check passed, 23 of 23: SIGNOFF PASS for stepping A (29 passed,
+``frozen`` 8 of 8 against release 1.0's routed DEF), stepping B (29 passed, ``frozen`` 10 of
+10) and stepping C (29 passed, ``frozen`` 10 of 10, both against release 1.1's stepping A
+DEF), with ``lock`` compared in each. Not applicable in each: antenna (the kit has no
+antenna rules), rebuilt, levels, faults, and record, which ``--record`` wrote. The own
+checks: equivalence of the final netlists of steppings A, B and C with the synthesized
+netlist (``scan_en`` held low), the scan shift of each (16 chains, 735 and
+736 edges), the reset four-state simulation, the SLVT share (0%, 0.42%, 1.50%), the
+floorplan check, the clock reports, the views of each stepping read back, and stepping C's
+pin order, which ``make r11-pin-order`` found equal to ``doc/pin_order.csv`` for all three
+steppings. The release bars passed for each stepping: stepping A 30 passed with ``record``
+18 of 18 compared, stepping B 30 passed with 19 of 19, and stepping C 30 passed with 19 of 19.
+
+The routed DEFs are those of the earlier runs, byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SHA-256 of the routed DEF
+     - Same as
+   * - Release 1.0, stepping A
+     - 849a4692...
+     - R4
+   * - Release 1.1, stepping A
+     - 5aa26041...
+     - R4
+   * - Stepping B, round 2
+     - f63de9b5...
+     - R4
+   * - Stepping C, round 1
+     - 585c8f8b...
+     - C1
+
+Every figure of steppings A and B that sign-off records equals R4's, so ``--record`` added
+only stepping C's 17 figures to ``runs/signoff.csv``. Stepping C's figures equal C1's.
+
 Where the paths were at 0.926 ns
 --------------------------------
 
@@ -146,8 +217,9 @@ stepping C's round ran on it. Every check passed but sign-off's ``record`` item,
 
 The own checks of C1: the ECO netlist is equivalent to the synthesized netlist (scan_en
 held low, 54 s), the scan shift passes on all 16 chains (735 and 736 edges), the floorplan
-check passes, and the views of all three steppings read back. Their abstracts are
-identical. Stepping C's hold at FF stays at +11.6 ps, because its hold-critical endpoints
+check passes, and the views of all three steppings read back. The abstracts of steppings B
+and C differ from stepping A's only by the SLVT implant layers over the outline
+(``build/release-1.1/views/lef_diff.txt``). Stepping C's hold at FF stays at +11.6 ps, because its hold-critical endpoints
 are outside the cones that the round made faster.
 
 Not done, and weak points

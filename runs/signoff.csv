@@ -47,6 +47,23 @@ lufira_hmr_11_b,setup_slack_ns,0.020951
 lufira_hmr_11_b,synth_cells,47725
 lufira_hmr_11_b,timed_endpoints,52678
 lufira_hmr_11_b,wire_length_um,1.00127e+06
+lufira_hmr_11_c,bench_cpld_rate_pct,100
+lufira_hmr_11_c,bench_crossing_step_cycles,2
+lufira_hmr_11_c,bench_read_latency_cycles,10
+lufira_hmr_11_c,bench_segment_step_cycles,2
+lufira_hmr_11_c,cell_area_um2,9396.49
+lufira_hmr_11_c,core_area_um2,52037.8
+lufira_hmr_11_c,die_area_um2,54082.1
+lufira_hmr_11_c,eco_touched_pct,1.79559
+lufira_hmr_11_c,excepted_endpoints,0
+lufira_hmr_11_c,exceptions,2
+lufira_hmr_11_c,hold_slack_ns,0.011599
+lufira_hmr_11_c,period_ns,0.926
+lufira_hmr_11_c,power_mw,175.494
+lufira_hmr_11_c,setup_slack_ns,0.019406
+lufira_hmr_11_c,synth_cells,47725
+lufira_hmr_11_c,timed_endpoints,52678
+lufira_hmr_11_c,wire_length_um,1.00143e+06
 lufira_hmr_b,bench_cpld_rate_pct,100
 lufira_hmr_b,bench_read_latency_cycles,10
 lufira_hmr_b,bench_segment_step_cycles,2

@@ -1,15 +1,17 @@
 # Lufira-HMR
 
-**Release 1.1**: both steppings signed off and released on one clean build, run R4 of commit
-b972834: `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at both steppings with every
-own check passing, and `signoff run --release` passed at both on the same build. The
-release commit adds only records and documents to b972834. Release 1.0 is commit 341ed51.
+**Release 1.2**: steppings A, B and C signed off and released on one clean build, run R5
+of commit bf287ee: `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at all three
+steppings with every own check passing, and `signoff run --release` passed at all three on
+the same build. The release commit adds only records and documents to bf287ee. Release 1.1
+is commit 195ddbb, and release 1.0 commit 341ed51.
 
 Lufira-HMR is the NVMe host-memory responder of a PCIe 5.0 storage exerciser: one flat
 ASAP7 block that answers the SSD's memory reads and writes from on-chip banks, walks PRP
 lists and SGL chains for data reads, checks completion entries and rings the CQ doorbell.
-It has 18 SRAM macros and one clock, `core_clk`, at 1.000 ns in stepping A and 0.962 ns in
-stepping B, which is closed by timing ECO rounds on stepping A's routed database. The
+It has 18 SRAM macros and one clock, `core_clk`, at 1.000 ns in stepping A, 0.962 ns in
+stepping B and 0.926 ns in stepping C. Steppings B and C are closed by timing ECO rounds on
+stepping A's routed database, stepping C's on top of stepping B's. The
 specification is the Lufira-HMR design specification (`doc/plan.rst`), the ports and
 registers are in the Lufira-HMR interface (`doc/interface.rst`), and the integration notes
 in `doc/integration.rst`.
@@ -20,33 +22,49 @@ Routed layout of release 1.1's stepping B, drawn by `make r11-pictures` with onl
 wires shown: the row of twelve line-bank macros in the north, the completion-entry and tag
 macros along the south edge, and the logic band between them, whose RX pins are on the west
 edge and TX pins on the east edge. `doc/images/release-1.1-spares.png` shows stepping A with
-its spare cells.
+its spare cells, and `doc/images/release-1.2-eco-c.png` stepping C with the cells that the
+ECO rounds of steppings B and C touched.
 
 ## Targets
 
-Every figure in this table comes from one clean build, run R4 of the run records
-(`runs/README.rst`, `runs/release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--record` on 8
-threads on commit b972834, then `signoff run --release` of each stepping on that build.
+Every figure in this table comes from one clean build, run R5 of the run records
+(`runs/README.rst`, `runs/release-1.2.rst`): `make signoff SIGNOFF_FLAGS=--record` on 8
+threads on commit bf287ee, then `signoff run --release` of each stepping on that build.
 Times are sign-off's, setup at SS and hold at the worst of SS and FF, functional mode.
 
-| Target | Specification | Stepping A, 1.000 ns | Stepping B, 0.962 ns | Run, commit |
+| Target | Specification | Stepping A, 1.000 ns | Stepping B, 0.962 ns | Stepping C, 0.926 ns |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS (29 passed; lock, frozen 8 of 8); `--release` PASS (30 passed, record compared) | PASS (29 passed; lock, frozen 10 of 10); `--release` PASS (30 passed, record compared) | R4, b972834 |
-| Setup WNS at SS | >= 0 | +17.1 ps | +21.0 ps | R4, b972834 |
-| Hold WNS at SS, FF | >= 0 | +41.2 ps, +11.6 ps | +41.1 ps, +11.6 ps | R4, b972834 |
-| ECO on stepping A's routed database | <= 5% of cells over all rounds | n/a | 2 rounds, 365 of 3,235 allowed cells (0.56% of 64,714); sign-off counts 0.576% | R4, b972834 |
-| Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 | 100 (the same RTL) | R4, b972834 |
-| Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing into a further line | the same (flops frozen) | R4, b972834 |
-| Cells | 48,000 planned | 47,523 without buffers and ties (47,725 with them) | the same netlist, 365 cells changed | R4, b972834 |
-| Die area | <= 54,100 um2 (limits' goal) | 54,082 um2 (292.8 x 184.7 um), release 1.0's outline | 54,082 um2 | R4, b972834 |
-| Utilization, outline | 52%, about 1.6:1 | 52.54%, core 288.5 x 180.4 um | frozen | R4, b972834 |
-| SLVT share | <= 25% of cells | 0% | 0.42% | R4, b972834 |
-| Static IR drop | <= 2% a rail | 1.229% (worst rail) | 1.260% (worst rail) | R4, b972834 |
-| Power, workload at TT | (reported) | 168.4 mW (140.7 mW macros) | 171.9 mW (143.0 mW macros) | R4, b972834 |
-| DRC, LVS, routing | clean | PASS | PASS | R4, b972834 |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | R4, b972834 |
-| Clock insertion at SS, FF | (reported) | 287.6 ps, 175.3 ps, spread 42.5, 29.2 ps | the same tree | R4, b972834 |
-| Spare cells | about 1% | 638 spares and 51 tie cells (1.00%) | the same | R4, b972834 |
+| Sign-off | SIGNOFF PASS | PASS (29 passed; lock, frozen 8 of 8); `--release` PASS (30 passed, record compared) | PASS (29 passed; lock, frozen 10 of 10); `--release` PASS (30 passed, record compared) | PASS (29 passed; lock, frozen 10 of 10); `--release` PASS (30 passed, record compared) |
+| Setup WNS at SS | >= 0 | +17.1 ps | +21.0 ps | +19.4 ps |
+| Hold WNS at SS, FF | >= 0 | +41.2 ps, +11.6 ps | +41.1 ps, +11.6 ps | +40.4 ps, +11.6 ps |
+| ECO on stepping A's routed database | <= 5% of cells over all rounds | n/a | 2 rounds, 365 of 3,235 allowed cells (0.56% of 64,714); sign-off counts 0.576% | 1 round on stepping B's, 1,146 of 3,235 cells with B's (1.77%); sign-off counts 1.796% |
+| Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 | 100 (the same RTL) | 100 (the same RTL) |
+| Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing into a further line | the same (flops frozen) | the same (flops frozen) |
+| Cells | 48,000 planned | 47,523 without buffers and ties (47,725 with them) | the same netlist, 365 cells changed | the same netlist, 1,146 cells changed |
+| Die area | <= 54,100 um2 (limits' goal) | 54,082 um2 (292.8 x 184.7 um), release 1.0's outline | 54,082 um2 | 54,082 um2 |
+| Utilization, outline | 52%, about 1.6:1 | 52.54%, core 288.5 x 180.4 um | frozen | frozen |
+| SLVT share | <= 25% of cells | 0% | 0.42% | 1.50% |
+| Static IR drop | <= 2% a rail | 1.229% (worst rail) | 1.260% (worst rail) | 1.291% (worst rail) |
+| Power, workload at TT | (reported) | 168.4 mW (140.7 mW macros) | 171.9 mW (143.0 mW macros) | 175.5 mW (145.5 mW macros) |
+| DRC, LVS, routing | clean | PASS | PASS | PASS |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Pin order | `doc/pin_order.csv` | equal | equal | equal |
+| Clock insertion at SS, FF | (reported) | 287.6 ps, 175.3 ps, spread 42.5, 29.2 ps | the same tree, the same figures | the same tree, 287.8 ps, 175.4 ps, spread 42.1, 29.0 ps |
+| Spare cells | about 1% | 638 spares and 51 tie cells (1.00%) | the same | the same |
+
+## Changes since release 1.1
+
+- Stepping C runs `core_clk` at 0.926 ns (1.08 GHz). One ECO round on stepping B's routed
+  database changes the Vt of 682 cells, resizes 131 and moves 8 (813 cells, 711 of them
+  now SLVT), on the list walker's cones behind the LIST macros, where stepping A lacks 56.9 ps
+  at 0.926 ns (`runs/release-1.2.rst`). Nothing else in the design changes.
+- Stepping C has its own sign-off configuration (`signoff/lufira_hmr_11_c.toml`), constraints
+  (`constraints/lufira_hmr_func_c.sdc`), hand-off views and round record in `runs/`.
+- `make r11-pin-order` compares the pin order of all three steppings with
+  `doc/pin_order.csv`.
+- The design review records E1 to E4 of a stored-end change that would restore release
+  1.0's in-order full rate. It was not made, because it does not fit the frozen outline's
+  starting utilization band.
 
 ## Changes since release 1.0
 
@@ -74,25 +92,25 @@ Times are sign-off's, setup at SS and hold at the worst of SS and FF, functional
 
 ## Status
 
-Both steppings of release 1.1 are **signed off and released** on the build of commit
-b972834 (run R4). In a clean clone beside the locked limits, `make signoff
+All three steppings of release 1.2 are **signed off and released** on the build of commit
+bf287ee (run R5). In a clean clone beside the locked limits, `make signoff
 SIGNOFF_FLAGS=--record THREADS=8` gave SIGNOFF PASS for stepping A (29 passed, `lock`
-compared, `frozen` 8 of 8 against release 1.0's routed DEF) and for stepping B (29 passed,
-`lock` compared, `frozen` 10 of 10), and all 15 rows of its own table passed, in 57 min 51
-s. On the same build, `signoff run signoff/lufira_hmr_11.toml --release` gave SIGNOFF PASS
-(30 passed, `record` 18 of 18 compared) in 22 min 0 s, and `signoff run
-signoff/lufira_hmr_11_b.toml --release` gave SIGNOFF PASS (30 passed, `record` 19 of 19) in
-19 min 50 s; not applicable in all four runs: antenna (the kit has no antenna rules),
-rebuilt, levels and faults (none listed). The routed DEFs are byte for byte those of the
-earlier runs R3 and R3b, and every recorded figure is unchanged (`runs/release-1.1.rst`).
+compared, `frozen` 8 of 8 against release 1.0's routed DEF), for stepping B (29 passed,
+`frozen` 10 of 10 against release 1.1's stepping A) and for stepping C (29 passed, `frozen`
+10 of 10 against release 1.1's stepping A), and all 23 rows of its own table passed, in
+88 min 46 s. On the same build, `signoff run --release` gave SIGNOFF PASS for each stepping
+(stepping A 30 passed with `record` 18 of 18 compared, in 24 min 41 s; stepping B 30 passed, 19 of 19, 23 min 33 s; stepping C 30 passed, 19 of 19, 21 min 42 s); not applicable in every run: antenna (the kit has no antenna rules), rebuilt,
+levels and faults (none listed). The routed DEFs of steppings A and B are byte for byte
+those of release 1.1's run R4 (SHA-256 5aa26041... and f63de9b5...), and stepping C's is
+that of run C1 (585c8f8b...).
 
 Closed: function and coverage (bench, mutants, coverage, gate-level bench), equivalence of
-the final netlists with the synthesized one and with the RTL, timing at 1.000 ns and at
-0.962 ns, clocks, electrical, DRC, LVS, routing, placement, crossings, static drop, die
+the final netlists with the synthesized one and with the RTL, timing at 1.000 ns, 0.962 ns
+and 0.926 ns, clocks, electrical, DRC, LVS, routing, placement, crossings, static drop, die
 area, the frozen outline, pins and grid, scan shift, reset four-state simulation, SLVT
-share, the hand-off views of both steppings, and the pin order (`doc/pin_order.csv` written
-again from release 1.1's stepping A and unchanged, stepping B's equal to it). No item is
-pending.
+share, the hand-off views of the three steppings, and the pin order (`doc/pin_order.csv`
+written from release 1.0's stepping A, and equal to the order of each of the three
+steppings of release 1.2). No item is pending.
 
 Limits of the checks, as sign-off's notes and the run record state them:
 - Sign-off's comparison of the RTL with the netlist rests 91 of its 38,356 compare points
@@ -104,17 +122,17 @@ Limits of the checks, as sign-off's notes and the run record state them:
   sign-off's allowances.
 - The reset four-state simulation runs on release 1.1's RTL; the netlists are proved equal
   to its synthesized netlist instead.
-- The stepping B equivalence takes the synthesized netlist as reference, which stepping A's
-  final netlist is proved equal to: with stepping A's netlist as reference, the spare
-  flops' tied-off clocks gave the equivalence checker no answer.
+- The equivalence of steppings B and C takes the synthesized netlist as reference, which
+  stepping A's final netlist is proved equal to: with stepping A's netlist as reference, the
+  spare flops' tied-off clocks gave the equivalence checker no answer.
 
 Open: nothing is pending against the specification's targets, and no run of this release
 is outstanding. Stepping A is a new layout on release 1.0's floorplan, not a metal or cell
 patch of release 1.0, because a patch would need 18,505 gates against the 2,896 cells of
 the 5% budget (`make r11-patch-size`, `runs/release-1.1.rst`). That count is an upper bound:
 the cone tool stops its proofs at a time budget and counts the nets it has not proved equal
-as changed. The stepping B margin is +21.0 ps, above the +10 ps aimed for; its
-worst paths start at LIST macros whose views are typical only, so it is an estimate.
+as changed. The margins of steppings B and C (+21.0 and +19.4 ps) rest on worst
+paths that start at LIST macros whose views are typical only, so they are estimates.
 
 ## Restrictions of the specification
 
@@ -171,7 +189,8 @@ held by the limits' goal of at most 54,100 um2 of die and by sign-off's `[frozen
 | Release | Commit | How to rebuild and sign it off |
 |---|---|---|
 | 1.0 | 341ed51 | `git checkout 341ed51`, then `make signoff` (run R1 on e7960fd, R2 on 341ed51); that commit's README names a tag `v1.0`, which the repository does not keep, so the commit names the release |
-| 1.1 | this commit, which adds only records and documents to b972834, the commit built and signed off in run R4 | `make signoff`, then `signoff run signoff/lufira_hmr_11.toml --release` and the same for `lufira_hmr_11_b.toml`, each with its own `--out` (run R4); the repository keeps no tags |
+| 1.1 | 195ddbb, which adds only records and documents to b972834, the commit built and signed off in run R4 | `git checkout 195ddbb`, then `make signoff`, then `signoff run signoff/lufira_hmr_11.toml --release` and the same for `lufira_hmr_11_b.toml`, each with its own `--out` (run R4) |
+| 1.2 | this commit, which adds only records and documents to bf287ee, the commit built and signed off in run R5 | `make signoff`, then `signoff run --release` of `signoff/lufira_hmr_11.toml`, `lufira_hmr_11_b.toml` and `lufira_hmr_11_c.toml`, each with its own `--out` (run R5); the repository keeps no tags |
 
 ## Tools
 
@@ -185,25 +204,25 @@ and Debian's `rumur` runs the protocol models (`make model`).
 
     make ci          # the test command that CI runs: both releases' bench, mutants and coverage,
                      # synthesis, equivalence, constraints, layout through detailed placement, checks
-    make signoff     # both steppings of release 1.1 from a clean checkout: release 1.0's stepping A
-                     # to its routed database, release 1.1's layout, spares, ECO rounds and views,
-                     # every sign-off run and own check, one table
-    make signoff-a   # release 1.1's stepping A sign-off and own checks alone (signoff-b: stepping B)
+    make signoff     # the three steppings of release 1.2 from a clean checkout: release 1.0's
+                     # stepping A to its routed database, release 1.1's layout and spares, the
+                     # ECO rounds of steppings B and C, the views, every sign-off run and own
+                     # check, one table
+    make signoff-a   # stepping A's sign-off and own checks alone (signoff-b, signoff-c likewise)
     make signoff-1.0 # release 1.0's two steppings, as its release signed them off
     make r11-final   # release 1.1's stepping A layout with its spares
-    make r11-eco     # release 1.1's stepping B rounds
-    make r11-views   # hand-off views of release 1.1's steppings, in build/release-1.1/views
-    make r11-records # copy the spares and each round's cells and summary to runs/
-    make r11-pictures # the pictures in doc/images of release 1.1
+    make r11-eco     # stepping B's rounds (r11-eco-c: stepping C's, after them)
+    make r11-views   # hand-off views of the three steppings, in build/release-1.1/views
+    make r11-records # copy the spares and each round's cells, summary and worst paths to runs/
+    make r11-pictures # the pictures in doc/images of release 1.1's database
+    make r11-pin-order # the pin order of each stepping against doc/pin_order.csv
+    make r11-c-start-paths # steppings A and B timed at 0.926 ns, worst paths grouped into runs/
     make r11-patch-size  # the size that a patch of release 1.0's layout would need
     make model       # the Murphi models
 
 `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` from the run.
 `build/` must be a link to a folder outside the checkout (for example under /var/cache).
 Run the sign-off in a checkout beside the locked limits, so that its `lock` line compares
-them. The pin order file is written from release 1.1's layouts by
-`make pin-order FLOW_DIR=build/release-1.1/final ECO_FINAL=build/release-1.1/eco/round2 ECO_DIR=build/release-1.1/eco -o build/release-1.1/final/6_final.def -o build/release-1.1/eco/round2/6_final.def`.
-In run R4 a full `make signoff` from a clean clone took 57 min 51 s on 8 threads (about 15
-min 30 s of building, then about 20 min 30 s and 22 min of sign-off and own checks for the
-two steppings), and the release bars 22 min 0 s for stepping A and 19 min 50 s for stepping
-B, on 7 threads each, side by side with the other runs.
+them. In run R5 a full `make signoff` from a clean clone took 88 min 46 s on 8 threads
+(about 19 min of building the three steppings, then about 24, 23 and 22 min of sign-off and own checks for steppings A, B and C), and the release bars 24 min 41 s, 23 min 33 s and 21 min 42 s for steppings A, B and C, on
+7, 7 and 8 threads, side by side with the other runs.
