@@ -394,6 +394,7 @@ module hmr_classifier
     read_entry.attributes = {dword0[18], dword0[13], dword0[12]};
     read_entry.byte_count = byte_count[11:0];
     read_entry.first_address = first_byte[6:0];
+    read_entry.fails_late = 1'b0;
     read_walk = 1'b0;
     if (sq_hit) begin
       read_entry.bank = BANK_SQ;

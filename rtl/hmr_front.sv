@@ -27,6 +27,7 @@ module hmr_front
   output logic                        rd_valid,
   input  logic                        rd_ready,
   output logic [READ_ENTRY_BITS-1:0]  rd_entry,
+  output logic [6:0]                  rd_fail_chunk,
 
   output logic                        list_req,
   output logic [7:0]                  list_line,
@@ -218,7 +219,8 @@ module hmr_front
     .list_rdata        (list_rdata),
     .rd_valid          (rd_valid),
     .rd_ready          (rd_ready),
-    .rd_entry          (resolved_entry)
+    .rd_entry          (resolved_entry),
+    .rd_fail_chunk     (rd_fail_chunk)
   );
 
   assign rd_entry = resolved_entry;

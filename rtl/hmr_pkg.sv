@@ -19,7 +19,9 @@ package hmr_pkg;
   localparam logic [2:0] STATUS_CA = 3'b100;
 
   // tag ring entry, one per accepted read
+  // A read that fails after its first chunk keeps its failed chunk beside the ring.
   typedef struct packed {
+    logic fails_late;
     logic [15:0] requester_id;
     logic [9:0] tag;
     logic [2:0] traffic_class;

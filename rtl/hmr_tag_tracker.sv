@@ -11,6 +11,7 @@ module hmr_tag_tracker
   input  logic rd_valid,
   output logic rd_ready,
   input  read_entry_t rd_entry,
+  input  logic [6:0] rd_fail_chunk,
 
   // issue hold-offs
   input  logic stall,
@@ -38,6 +39,7 @@ module hmr_tag_tracker
 
   localparam int PREFETCH_DEPTH = 3;
   localparam int RING_SLOTS = 512;
+  localparam int LATE_DEPTH = 4;
 
   // read at the head of the issue order
   logic current_valid;
@@ -92,6 +94,18 @@ module hmr_tag_tracker
   logic ring_read_launch;
   logic [9:0] ring_count_next;
 
+  // spans of the failed chunks of reads that fail after their first chunk, in issue order
+  // The span that remains at the failed chunk is kept, so that the head compares it with its
+  // own remaining span and needs no chunk counter.
+  logic [6:0] late_span [LATE_DEPTH];
+  logic [1:0] late_write_pointer;
+  logic [1:0] late_read_pointer;
+  logic [2:0] late_count;
+  logic [2:0] late_count_next;
+  logic late_push;
+  logic late_pop;
+  logic head_fails_now;
+
   // Span from the first chunk's line start to the read's end
   assign incoming_span = {7'd0, rd_entry.first_address[5:0]} + {rd_entry.byte_count == 12'd0, rd_entry.byte_count};
   assign prefetch_span = {7'd0, prefetch[0].first_address[5:0]} + {prefetch[0].byte_count == 12'd0, prefetch[0].byte_count};
@@ -118,7 +132,10 @@ module hmr_tag_tracker
     end
   end
 
-  assign head_failed = head_entry.bank == BANK_FAILED;
+  // A later chunk of the head read is its failed chunk when the remaining span matches.
+  assign head_fails_now = current_valid & ~current_first & current_entry.fails_late
+                          & (current_span[12:6] == late_span[late_read_pointer]);
+  assign head_failed = (head_entry.bank == BANK_FAILED) | head_fails_now;
   assign head_last = head_failed | (head_span <= 13'd64);
   assign pending_by_bank = {1'b0, write_pending};
   assign head_bank_free = ~pending_by_bank[head_entry.bank];
@@ -164,11 +181,11 @@ module hmr_tag_tracker
       beat.tag <= head_entry.tag;
       beat.traffic_class <= head_entry.traffic_class;
       beat.attributes <= head_entry.attributes;
-      beat.status <= head_failed ? (head_entry.line[0] ? STATUS_CA : STATUS_UR) : STATUS_SC;
+      beat.status <= head_failed ? ((head_entry.line[0] | head_fails_now) ? STATUS_CA : STATUS_UR) : STATUS_SC;
       beat.bank <= head_entry.bank;
       beat.start <= head_first ? head_entry.first_address[5:0] : 6'd0;
       beat.span <= head_span;
-      beat.lower_address <= head_first ? head_entry.first_address : {head_lower_bit, 6'd0};
+      beat.lower_address <= head_first ? head_entry.first_address : {head_lower_bit & ~head_fails_now, 6'd0};
     end
   end
 
@@ -262,7 +279,36 @@ module hmr_tag_tracker
       if (incoming_to_ring) begin
         ring_write_entry <= rd_entry;
       end
-      rd_ready <= ring_count_next + {9'd0, incoming_to_ring} < 10'(RING_SLOTS);
+      rd_ready <= ring_count_next + {9'd0, incoming_to_ring} < 10'(RING_SLOTS) && late_count < 3'(LATE_DEPTH - 1);
+    end
+  end
+
+  // Queue the failed chunk of each read that fails after its first chunk.
+  // rd_ready falls in the cycle after the queue holds three, so that it comes from registers
+  // alone, and the fourth entry takes a read accepted in that cycle.
+  assign late_push = accept & rd_entry.fails_late;
+  assign late_pop = issue & head_fails_now;
+  assign late_count_next = late_count + {2'd0, late_push} - {2'd0, late_pop};
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      late_count <= 3'd0;
+      late_write_pointer <= 2'd0;
+      late_read_pointer <= 2'd0;
+    end else begin
+      late_count <= late_count_next;
+      late_write_pointer <= late_write_pointer + {1'b0, late_push};
+      late_read_pointer <= late_read_pointer + {1'b0, late_pop};
+    end
+  end
+
+  for (genvar slot = 0; slot < LATE_DEPTH; slot++) begin : g_late
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        late_span[slot] <= 7'd0;
+      end else if (late_push && late_write_pointer == 2'(slot)) begin
+        late_span[slot] <= incoming_span[12:6] - rd_fail_chunk;
+      end
     end
   end
 

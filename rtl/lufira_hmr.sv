@@ -58,6 +58,7 @@ module lufira_hmr
   logic rd_valid;
   logic rd_ready;
   logic [READ_ENTRY_BITS-1:0] rd_entry;
+  logic [6:0] rd_fail_chunk;
   logic list_req;
   logic [7:0] list_line;
   logic list_grant;
@@ -148,6 +149,7 @@ module lufira_hmr
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
     .rd_entry(rd_entry),
+    .rd_fail_chunk(rd_fail_chunk),
     .list_req(list_req),
     .list_line(list_line),
     .list_grant(list_grant),
@@ -255,6 +257,7 @@ module lufira_hmr
     .rd_valid(rd_valid),
     .rd_ready(rd_ready),
     .rd_entry(rd_entry),
+    .rd_fail_chunk(rd_fail_chunk),
     .stall(stall),
     .write_pending(write_pending),
     .list_req(list_req),
