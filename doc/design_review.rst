@@ -2,15 +2,15 @@ Lufira-HMR design review
 ========================
 
 The tables record the faults found in the plan of Lufira-HMR and in its specification, each
-with its failing case, its severity, the fix now in the specification (or the reason for none)
-and the test or run that covers it. R1 to R12 were found in the first plan and R13 to R17 in
-the revised plan. C1 and C2 record two architectural changes made while fixing them, with their
-reasons, and C3 records a restriction of the completion bank. D1 to D5 and W1 to W3 were
-found in the change of release 1.1. E1 to E4 were found in a change that was reviewed and
-not made. A bench run is named by its
-``+test`` plusarg, followed by the case inside it. The bench checks every beat against the
-reference model (tb/hmr_reference.sv), and the protocol models in model/ run with ``make
-model``.
+with its failing case, its severity, the fix now in the specification (or the reason for
+none) and the test or run that covers it. R1 to R12 were found in the first plan and R13 to
+R17 in the revised plan. C1 and C2 record two architectural changes made while fixing them,
+with their reasons, and C3 records a restriction of the completion bank. D1 to D5 and W1 to
+W3 were found in the change of release 1.1. E1 to E4 were found in a stored-end change that
+was reviewed and not made in release 1.2, and G1 to G8 in the plan of release 2.0, which
+makes that change on an outline of its own. A bench run is named by its ``+test`` plusarg,
+followed by the case inside it. The bench checks every beat against the reference model
+(tb/hmr_reference.sv), and the protocol models in model/ run with ``make model``.
 
 Review of the specification
 ---------------------------
@@ -532,17 +532,18 @@ counterexample trace.
        Abort after 255 crossings, and the next read hits from the unchanged cursor. Walk
        model, the cursor checked after every read.
 
-Review of the stored-end change (not made)
-------------------------------------------
+Review of the stored-end change (not made in release 1.2)
+---------------------------------------------------------
 
 A change was reviewed that would restore release 1.0's in-order full rate: a stored end of
 64 bits and a valid bit for each context, carried into the first step of the next walk, on
 an outline taken from committed settings. The review read the requirements, the plan and
 release 1.1's specification, and its first finding stopped the change. The change was not
-made, so no run covers E3 and E4. They are kept for any later change of the walker or the
-outline. The area figures of E1 were checked against the floorplan check's report of
-release 1.1's stepping A (52.54% of 52,037.8 um2, 7,959 um2 of cells and 19,382 um2 of
-macros), which gives a start of about 54.0% with the change, not 53.4%.
+made in release 1.2, so no run of release 1.x covers E3 and E4. Release 2.0 makes the change
+on an outline of its own, with the fixes of E3 and E4, and its bench covers both (see Review
+of release 2.0's derivative plan). The area figures of E1 were checked against the floorplan
+check's report of release 1.1's stepping A (52.54% of 52,037.8 um2, 7,959 um2 of cells and
+19,382 um2 of macros), which gives a start of about 54.0% with the change, not 53.4%.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +581,11 @@ macros), which gives a start of about 54.0% with the change, not 53.4%.
      - Moderate
      - No such figure is added. An in-order figure is defined over uncontended reads that
        start at the first byte of the next data entry in list order.
-     - None, since the change was not made.
+     - None in release 1.2, since the change was not made there. In release 2.0, bench run
+       walker, case e3: after a move-on, a read at the stored end that no entry holds gets
+       Completer Abort after two steps and leaves the cursor and stored end, and reads of
+       one context accepted back to back leave two edges apart, against the reference model
+       (Lufira-HMR interface, Stored end).
    * - E4
      - The first step of a walk compares a line's first data entry with the end held in the
        resolve registers. That end belongs to whichever read resolved just before, often of
@@ -589,9 +594,121 @@ macros), which gives a start of about 54.0% with the change, not 53.4%.
      - Moderate
      - A stored end needs its own register in the walk issue stage, loaded from the cursor
        on a first step and from the resolve registers on a further step.
-     - None, since the change was not made.
+     - None in release 1.2, since the change was not made there. In release 2.0, bench run
+       walker, case e4: a read of another context resolves between a move-on and the next
+       read of the context, which must still share the payload line, against the reference
+       model.
 
 The same review found sound the move-on and stored-end rules against the payload mapping in
 every case worked (shares, chain-only lines, the list's last entry and the wrap, the crossing
 limit, reads behind the cursor, failed reads, register writes, reset, cursor forwarding and a
 TX stall), the latency and ``cpld_rate_pct`` figures, and the stepping disturbance budget.
+
+Review of release 2.0's derivative plan
+---------------------------------------
+
+Release 2.0 adds a stored end per context to release 1.1's list walker and takes the outline
+that 52% starting utilization gives to the larger netlist. Its plan was reviewed once by
+reading, against the requirements, the whole plan, E1 to E4 and release 1.2's specification
+of the walker. The cases use the example list of Lufira-HMR interface, Stored end: the SGL
+list of Payload line mapping with ``PAYLOAD_BASE`` 0x20, entry 0 (0x1000 to 0x1123) on list
+line L0, and entries 1 to 3 (0x1124 to 0x13FF, 0x8000 to 0x803F and 0x8040 to 0x813F) on L1.
+The bench run ``latency,inorder`` runs the test ``latency`` and then the in-order test
+``inorder``, and bench run walker also runs the stored-end cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - A read of all of entry 0 moves the cursor on to (L1, 1, 5) with the stored end
+       0x1124 valid. The next read of the context is held by no entry, gets Completer Abort
+       and leaves the cursor, but the plan cleared the stored end there. A read at 0x1124
+       then missed the share and got payload line 0x25 instead of 0x24.
+     - Serious
+     - The stored end belongs to the cursor. It is written whenever the cursor is written
+       and held whenever the cursor is held, so a walk without a hit leaves both.
+     - Bench run walker, case g1: the move-on, the failed read, then the read of the
+       continuing entry at 0x1124, compared with the reference model.
+   * - G2
+     - After the move-on, a read of all of entry 1 gets line 0x24 and writes the cursor
+       (L1, 1, 4), whose P already counts the share. None of the plan's clearing cases
+       covered this write, so the stored end stayed valid, and the next read, of entry 2,
+       took the share a second time and got line 0x2F instead of 0x30.
+     - Serious
+     - Every cursor write clears the stored end, except a move-on without the wrap past a
+       last data entry whose end lies inside a 64-byte line, which sets it.
+     - Bench run walker, case g2: two and three reads on the line after a move-on. The
+       in-order run, in which every list line after the first is this case.
+   * - G3
+     - One-chunk reads of contexts A, B and A are accepted at edges 0, 1 and 2, and the
+       first, 0x1100 to 0x1123, moves the cursor of A on with a share. The second read of
+       A takes the cursor forwarded from walk resolve, but its end came from the stored-end
+       flops, which the first read writes at that same edge, so it missed the share and got
+       line 0x25 instead of 0x24. Reads of A at edges 0 and 1 fail the same way.
+     - Serious
+     - A first step that takes the forwarded cursor also takes the end and valid bit
+       forwarded from walk resolve, registered in the issue cycle with the cursor.
+     - Bench run walker, cases g3_aba and g3_aa: the reads A, B, A and A, A across a
+       move-on with a share, with payload lines and edges checked.
+   * - G4
+     - The in-order figure fixed where each read starts but not its length. With two-chunk
+       reads, release 1.1's walker needs 6 cycles for a line of four entries against 8
+       cycles of bank issue, so the figure read 100 without any stored end.
+     - Serious
+     - The figure is measured on one-chunk reads that each take one whole data entry inside
+       one 64-byte host line. There release 1.1's rule gives n/(n + 2) of full rate with n
+       entries a line (Lufira-HMR interface, In-order rate).
+     - The in-order run (bench run ``latency,inorder``, test ``inorder``), with
+       ``bench_min_inorder_rate_pct`` held to 100 by the sign-off goal. The same run on
+       release 1.1's walker, recorded below 100 in the run records
+       (runs/release-2.0.rst).
+   * - G5
+     - A list whose last data entry covers 0x1000 to 0x1123 and whose head entry starts at
+       0x1124. A read of the last entry wraps the cursor to the head, which the plan counted
+       both as setting and as clearing the stored end. Had it set it, the next read at
+       0x1124 would have got line 0x1F instead of 0x20.
+     - Moderate
+     - Only a move-on that does not wrap sets the stored end. The wrap clears it.
+     - Bench run walker, case g5: a read of the list's last entry, then a read at the
+       head.
+   * - G6
+     - With no read in flight after the move-on, a LIST preload rewrites entry 0 to end at
+       0x111F, so entry 1 no longer continues it and 0x1124 maps to line 0x25. The stored
+       end still matched entry 1, and the read got line 0x24. Release 1.1's cursor had
+       stayed on L0 and read the new line.
+     - Moderate
+     - A LIST-window write or preload to a context's list must be followed by a register
+       write to that context before its next read, or that read's result is undefined.
+       Clearing the stored end on a LIST write would not do, because the cursor's P already
+       assumes the share.
+     - The ordering table (Lufira-HMR interface, Ordering and shared resources). Bench run
+       walker, case g6: the rewrite, a register write, then the read at 0x1124, which gets
+       line 0x25 as the reference model gives.
+   * - G7
+     - The locked cell ceiling rises from 96,000 to 103,000.
+     - Moderate
+     - Not adopted. The ceiling bounds synthesis at twice the level's own planned size, and
+       release 2.0's planned size is about 51,500 cells. The 48,000 cells of the
+       requirements estimate release 1.x's netlist and are not a target of release 2.0.
+     - Sign-off's size check.
+   * - G8
+     - The lock held release 1.0's testbench with release 1.1's bench patch. Release 2.0
+       folds that patch into tb/ and adds the in-order run, so its ``lock`` line would
+       fail.
+     - Moderate
+     - Release 2.0 changes the function, so its lock holds only the limits files, release
+       1.x's unchanged and release 2.0's own.
+     - ``signoff run --only lock`` in CI.
+
+The same review found sound the outline (a core of 54,029 um2, 294.0 by 183.8 um, and a die
+of 298.3 by 188.1 um with margins of 2.16 um), 780 flops for 12 contexts, the planned
+51,500 cells, about 15.6 um at each end of the macro row, the resolve-stage compare fed
+from a flop, a latency of 10 edges and 2 per further step, clearing on reset and on
+register writes, shares on a 64-byte boundary and without a continuation, a read behind the
+cursor, PRP lists, and the goal name ``bench_min_inorder_rate_pct``.

@@ -16,6 +16,13 @@ edges of ``core_clk``. An edge at which a stream's valid and ready are both 1 is
 The top module is ``lufira_hmr`` with one parameter, ``N_CONTEXTS``, the number of data
 windows and list contexts. It is 12 in the delivered block, and the RTL accepts 4 to 12.
 
+This document describes release 2.0. At the ports it differs from releases 1.1 and 1.2 only
+in the list walk. Each context keeps a stored end beside its cursor (see Stored end), so
+reads that follow a list in order resolve in their first step after every list line, and a
+change to a context's list must be followed by a register write to that context (see
+Ordering and shared resources). Where release 1.x behaves differently, the difference is
+noted.
+
 Ports
 -----
 
@@ -692,8 +699,8 @@ delivered block take 0x100 to 0x3FF.
      - 0
      - Data entries in the list (PRP entries or SGL data blocks)
 
-A write to any register of context c sets that context's cursor to its head (see List
-walk).
+A write to any register of context c sets that context's cursor to its head and clears its
+stored end (see List walk).
 
 A configuration register write takes effect in RX order, when it leaves the classifier.
 Every TLP accepted after it sees the new value, and windows are matched with the values
@@ -836,14 +843,16 @@ sharing entry on, every entry starts one line lower for each shared line before 
 Cursor and steps
 ~~~~~~~~~~~~~~~~
 
-Each context has a cursor (L, E, P). L is a LIST bank line, E the number of data entries
-before L, and P the value P(e) of the first data entry e at or after L. A register write to
-the context, and reset, set the cursor to (``LIST_HEAD``, 0, 0).
+Each context has a cursor (L, E, P) and a stored end (D, V). L is a LIST bank line, E the
+number of data entries before L, and P the value P(e) of the first data entry e at or after
+L. V is the valid bit of D, a 64-bit end address. While V is 1, P does not yet count the
+line that e may share with the entry that ends at D (see Stored end). A register write to
+the context, and reset, set the cursor to (``LIST_HEAD``, 0, 0) and V to 0.
 
-A read always resolves with the cursor that every earlier read of its context left, also
-when the earlier read is still in flight. A walk starts at that cursor. A step reads line
-L and compares the first byte A with every data entry e of the line. Entry e holds A when
-A is at least a and A - a is below n, using 64-bit unsigned arithmetic.
+A read always resolves with the cursor and stored end that every earlier read of its context
+left, also when the earlier read is still in flight. A walk starts at the cursor. A step
+reads line L and compares the first byte A with every data entry e of the line. Entry e
+holds A when A is at least a and A - a is below n, using 64-bit unsigned arithmetic.
 
 - If an entry holds A, the first such slot is the hit. The read gets the payload line of A
   by the mapping above, and its chunks read the lines after it. The read is then completed
@@ -852,14 +861,38 @@ A is at least a and A - a is below n, using 64-bit unsigned arithmetic.
   and P by their lines, less the lines that they share. The walk carries the end a + n of
   the last data entry that it has read, so that in the next line it can tell whether the
   first data entry continues that entry and shares its line, and then takes one line off
-  that entry's P. The first step of a walk carries no end, because the cursor's P already
-  counts that share, and neither does the step after the wrap to the head.
+  that entry's P. The first step of a walk carries D when V is 1 and no end when V is 0, and
+  the step after the wrap to the head carries no end.
 - When the next line would be the line at which the walk started, or after 256 steps, the
   walk ends with Completer Abort.
 
 A read resolves to the first entry that holds A from the cursor on, within the search's
 limits. In a list whose entries do not overlap and that does not come back to a line it has
 passed, the result does not depend on the cursor, only the number of steps does.
+
+After a walk that found a hit, the cursor is left at the last line that the walk read,
+which is the hit's line unless the read crossed into further lines (see Runs and
+crossings). If the read ends exactly at the end of the last data entry of that line, the
+cursor moves on to the next line by the rules of Next line. After a walk that ends without
+a hit, and after a run that the crossing limit ends, the cursor is unchanged. A read behind
+the cursor therefore walks to the end of the list, wraps to the head and finds its entry
+from there.
+
+When the end of that last data entry lies inside a 64-byte line, whether the next data entry
+shares the line is known only once the next line is read. A move-on past such an end, other
+than the wrap to the head, therefore sets the stored end, and the next walk's first step
+makes the test (see Stored end). Reads of a context that follow its list in order resolve in
+their first step, whatever the alignment of the line ends.
+
+Release 1.x has no stored end. In releases 1.1 and 1.2 the cursor moves on only when the
+end of the line's last data entry lies on a 64-byte boundary, and otherwise stays on the
+line, so the next read of the context in list order takes one further step. This cursor
+rule is a restriction of those releases. Release 1.0 shares no payload lines and moves on
+at every such end. The stored end was left out of release 1.x because its 780 flops, about
+284 um2 as scan flops, and their select and enable logic, about 470 um2 more, would have
+raised the frozen outline's starting utilization of 52.54% of the 52,037.8 um2 core to
+about 54.0%, above the limit of 53% (Lufira-HMR design review, E1). Release 2.0 has an
+outline of its own.
 
 Runs and crossings
 ~~~~~~~~~~~~~~~~~~
@@ -887,25 +920,6 @@ For example, with SGL data blocks 0x1000 to 0x11FF and 0x1200 to 0x13FF in one l
 read of 512 bytes at 0x1100 hits the first block, crosses into the second in the same step
 and leaves as eight CplD beats from consecutive payload lines.
 
-After a walk that found a hit, the cursor is left at the last line that the walk read,
-which is the hit's line unless the read crossed into further lines. If the read ends exactly
-at the end of the last data entry of that line, and that end lies on a 64-byte boundary,
-the cursor moves on to the next line by the rules of Next line. After a walk that ends
-without a hit, and after a run that the crossing limit ends, the cursor is unchanged. A read
-behind the cursor therefore walks to the end of the list, wraps to the head and finds its
-entry from there.
-
-The cursor does not move on past a line whose last data entry ends inside a 64-byte line,
-because whether the next data entry shares that line is known only once the next line is
-read. The next read of the context in list order then takes one further step.
-
-This is a restriction of the block. Release 1.0 kept full rate there, and getting it back
-would need a stored end of 64 bits and a valid bit for each of the 12 contexts, which is 780
-flops. Those take about 284 um2 as scan flops, and their select and enable logic about
-470 um2 more, while the frozen outline's starting utilization of 52.54% of the 52,037.8 um2
-core leaves only 239 um2 below the limit of 53%. The start would be about 54.0%, so the
-change was not made (Lufira-HMR design review, E1).
-
 Completer Abort is returned in these cases:
 
 - no data entry of the list holds A
@@ -919,6 +933,154 @@ Completer Abort is returned in these cases:
 
 A PRP read cannot run past its entry, because an entry ends at a page boundary, a page is
 at least 4 KB, and a read never crosses a 4 KB boundary.
+
+Stored end
+~~~~~~~~~~
+
+The stored end belongs to the cursor. It is written whenever the cursor is written and held
+whenever the cursor is held, so a walk that ends without a hit leaves both as they were. It
+takes 64 bits and a valid bit for each context, 780 flops for the 12 contexts of the
+delivered block. The table gives what each write of the cursor leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Cursor write
+     - Cursor after it
+     - Stored end after it
+   * - Reset, or a register write to the context
+     - (``LIST_HEAD``, 0, 0)
+     - V = 0
+   * - A hit without a move-on, with the cursor left at the last line read, which is the
+       cursor's own line or a further one
+     - That line, with a P that counts any line its first data entry shares
+     - V = 0
+   * - A move-on to the next line, other than the wrap, past a last data entry whose end
+       a + n lies inside a 64-byte line ((a + n)[5:0] not 0)
+     - The next line, with E and P advanced past the line read
+     - D = a + n, V = 1
+   * - A move-on to the next line, other than the wrap, past an end on a 64-byte boundary
+     - The next line, with E and P advanced past the line read
+     - V = 0
+   * - The wrap to the head
+     - (``LIST_HEAD``, 0, 0)
+     - V = 0
+   * - A walk that ends without a hit, or a run that the crossing limit ends
+     - Unchanged
+     - Unchanged
+
+A read that hits and then fails past the end of its run writes the cursor like any other
+hit, so V is cleared. A TX stall does not reach the walk and changes neither.
+
+The first step of the next walk of the context carries D when V is 1. When the first data
+entry of line L starts at D, it continues the entry that ended there, and because D lies
+inside a 64-byte line it shares that entry's last payload line. Its P, and the P of every
+later entry of L, is then one lower than the cursor gives. A first data entry that starts
+elsewhere takes nothing off. When L holds no data entry, D is carried on to the next line
+like the end of an entry that the walk has read. With V at 0 the first step carries no end,
+because the cursor's P already counts any share.
+
+With these rules every read gets the payload line that the mapping gives, wherever the
+cursor stands, as long as the context's list has not changed since the last register write
+to the context (see Ordering and shared resources). The stored end adds no edge, so a read
+that hits in its first step transfers at edge 10 and each further step adds 2. In a PRP
+list V is never 1, because every PRP entry ends on a page boundary.
+
+The cases below use the SGL list of Payload line mapping as the list of context A. The data
+window of A is enabled with base 0 and S = 16, ``PAYLOAD_BASE`` is 0x20 and ``ENTRY_COUNT``
+is 4. ``LIST_HEAD`` is line L0, which holds entry 0 in slot 0, and line L1 = L0 + 1 holds
+entries 1, 2 and 3 in slots 0 to 2. Every other slot holds a descriptor of type 1, which the
+walk skips. Each case starts with a register write to A, so the cursor is (L0, 0, 0) with V
+at 0. A read named by a host range reads exactly that range, and a read that resolves in n
+steps transfers its first beat at edge 10 + 2(n - 1) after its acceptance when it is
+uncontended. B is another context with a window and a list of its own, whose reads hit in
+their first step. The review findings that each case answers are named after it (Lufira-HMR
+design review, G1 to G6, E3 and E4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Case
+     - Reads of A in order, and their results
+     - Cursor and stored end after the last read
+   * - Move-on with a share
+     - 0x1000 to 0x1123 gets lines 0x20 to 0x24 in one step and moves the cursor on to
+       (L1, 1, 5) with D = 0x1124 and V = 1. 0x1124 to 0x113F then gets line 0x24 in one
+       step. In releases 1.1 and 1.2 the cursor stays on L0 and the second read takes two
+       steps.
+     - (L1, 1, 4), V = 0
+   * - Failed read between (G1)
+     - 0x1000 to 0x1123 as above. 0x4000 to 0x4003 is held by no entry and gets Completer
+       Abort after two steps (L1, then L0 after the wrap), leaving (L1, 1, 5), D = 0x1124
+       and V = 1. 0x1124 to 0x113F gets line 0x24 in one step.
+     - (L1, 1, 4), V = 0
+   * - Further reads of the line after a move-on (G2)
+     - Two reads: 0x1000 to 0x1123, then 0x1124 to 0x13FF gets lines 0x24 to 0x2F, then
+       0x8000 to 0x803F gets line 0x30. Three reads: 0x1000 to 0x1123, then 0x1124 to
+       0x113F gets 0x24, 0x1140 to 0x13FF gets 0x25 to 0x2F and 0x8000 to 0x803F gets 0x30.
+       Every read after the first resolves in one step.
+     - (L1, 1, 4), V = 0
+   * - Forwarded cursor (G3)
+     - A, B and A accepted at edges 0, 1 and 2: 0x1100 to 0x1123 gets line 0x24 at edge
+       10, B's read leaves at edge 11, and 0x1124 to 0x113F gets line 0x24 at edge 12. A and
+       A accepted at edges 0 and 1: the same two reads get line 0x24 at edges 10 and 12,
+       because the second waits one cycle for the forwarded cursor, which is contention.
+     - (L1, 1, 4), V = 0
+   * - Move-on on a 64-byte boundary
+     - List K instead of the example: ``LIST_HEAD`` K0 holds entry 0, 0x1124 to 0x13FF,
+       and K1 = K0 + 1 holds entry 1, 0x1000 to 0x1123, with ``ENTRY_COUNT`` 2. Entry 0
+       takes lines 0x20 to 0x2B, and entry 1, which does not continue it, takes 0x2C to
+       0x30. 0x1124 to 0x13FF gets 0x20 to 0x2B in one step and leaves (K1, 1, 12) with
+       V = 0, because it ends at 0x1400. 0x1000 to 0x1123 then gets 0x2C to 0x30 in one
+       step.
+     - (K0, 0, 0), V = 0, from the wrap
+   * - Wrap to the head (G5)
+     - List K. 0x1000 to 0x1123 gets lines 0x2C to 0x30 in two steps, and its end 0x1124
+       is the end of the list's last data entry, so the cursor wraps to (K0, 0, 0) with
+       V = 0. 0x1124 to 0x113F then gets line 0x20 in one step. A stored end set by the wrap
+       would give 0x1F.
+     - (K0, 0, 0), V = 0
+   * - List changed (G6)
+     - 0x1000 to 0x1123 as in the first case. A LIST preload then rewrites slot 0 of L0 to
+       address 0x1000 and length 0x11F, so entry 1 no longer continues entry 0, and a
+       register write to A follows. 0x1124 to 0x113F gets line 0x25 in two steps. Without
+       the register write the read's result is undefined.
+     - (L1, 1, 5), V = 0
+   * - Read at the end of the last read, no continuation (E3)
+     - List J instead of the example: L0 as before, and L1 holding 0x8000 to 0x803F and
+       0x8040 to 0x813F, with ``ENTRY_COUNT`` 3 (lines 0x20 to 0x24, 0x25, and 0x26 to
+       0x29). 0x1000 to 0x1123 moves the cursor on with D = 0x1124. 0x1124 to 0x113F is
+       held by no entry and gets Completer Abort after two steps, and the cursor and stored
+       end stay. 0x8000 to 0x803F then gets line 0x25 in one step, since it does not
+       continue D.
+     - (L1, 1, 5), V = 0
+   * - Another context between (E4)
+     - 0x1000 to 0x1123, then a read of B, then 0x1124 to 0x113F, which gets line 0x24 in
+       one step. After a further register write to A: a read of B, then 0x1124 to 0x113F,
+       which gets line 0x24 in two steps with the end of entry 0 from its own first step.
+       Neither result depends on the end of B's read.
+     - (L1, 1, 4), V = 0
+   * - Read behind the cursor
+     - 0x1000 to 0x1123, then 0x1000 to 0x103F, which gets line 0x20 in two steps (L1,
+       then L0 after the wrap) and leaves (L0, 0, 0) with V = 0. 0x1124 to 0x113F then gets
+       line 0x24 in two steps.
+     - (L1, 1, 4), V = 0
+   * - Crossing read
+     - 0x1100 to 0x13FF gets lines 0x24 to 0x2F in two steps, crossing from entry 0 into
+       entry 1. It ends at the end of entry 1, which is not the last data entry of L1, so
+       the cursor stays on L1. 0x8000 to 0x803F then gets line 0x30 in one step.
+     - (L1, 1, 4), V = 0
+   * - Failure after the hit
+     - 0x1000 to 0x1123, then 0x13C0 to 0x143F, which sends line 0x2F as a CplD with Byte
+       Count 128 and then a Completer Abort with Byte Count 64, because entry 2 does not
+       continue entry 1. 0x8000 to 0x803F then gets line 0x30 in one step.
+     - (L1, 1, 4), V = 0
+   * - Register write or reset after a move-on
+     - 0x1000 to 0x1123, then a register write to A (or a reset and the setup again), then
+       0x1124 to 0x113F, which gets line 0x24 in two steps.
+     - (L1, 1, 4), V = 0
 
 Completion queue
 ----------------
@@ -1012,13 +1174,13 @@ first edge that samples it high again. One edge low is enough.
    * - s+3 on
      - ``tx_tvalid`` rises when the first completion after reset is ready.
 
-Reset clears every register, windows, contexts, cursors, the CQ head and the credit
-counters included, but not the contents of the banks. Every read accepted at edge r or
-before that has not sent all its beats is lost, and gets no further completion. A TX beat
-that waits at edge r without transferring is dropped. An MWr or preload accepted at edge r
-or before leaves each of its bytes with either the old or the new value. After reset the
-RX port drops beats until one with ``rx_tuser[128]`` set, so the tail of a TLP cut by the
-reset is dropped.
+Reset clears every register, windows, contexts, cursors, stored ends, the CQ head and the
+credit counters included, but not the contents of the banks. Every read accepted at edge r
+or before that has not sent all its beats is lost, and gets no further completion. A TX
+beat that waits at edge r without transferring is dropped. An MWr or preload accepted at
+edge r or before leaves each of its bytes with either the old or the new value. After reset
+the RX port drops beats until one with ``rx_tuser[128]`` set, so the tail of a TLP cut by
+the reset is dropped.
 
 Ordering and shared resources
 -----------------------------
@@ -1051,7 +1213,17 @@ resource.
      - The read waits until the merge has written, then returns the merged bytes.
    * - LIST write, then data read whose walk reads that line
      - The walk sees the write. A walk step waits while the write queue or a merge holds a
-       LIST write.
+       LIST write. When the line belongs to the list of the read's context, the next case
+       applies as well.
+   * - LIST-window write or preload to a line of a context's list, then a read of that
+       context
+     - A register write to that context must follow the LIST write and come before the
+       context's next read, or that read's result is undefined, also when no read was in
+       flight. The cursor and the stored end were formed from the old list, and only the
+       register write sets them to the head. A context's list is every line that its walks
+       can read, from ``LIST_HEAD`` through its chained segments or pages. Release 1.x did
+       not state this rule. Its walks read the new line, but a cursor that stood past the
+       changed line kept a P counted from the old entries.
    * - Data read, then LIST write to a line its walk reads
      - The order is free, and so is the result of the read. Do not change a list while
        reads of it are in flight if you check their data.
@@ -1059,9 +1231,9 @@ resource.
      - Each chunk of the LIST-window read takes the LIST port in its cycle, and the walk
        step issues in the first cycle in which no chunk does. Both return correct data.
    * - Reads of one context in flight together
-     - Each read resolves with the cursor that every earlier read of the context left (see
-       Cursor and steps). A read that directly follows a read of its context can wait for
-       that cursor, which is contention.
+     - Each read resolves with the cursor and stored end that every earlier read of the
+       context left (see Cursor and steps). A read that directly follows a read of its
+       context can wait for that cursor, which is contention.
    * - Configuration register write while reads are outstanding
      - Later TLPs see the new values. Reads of a context whose registers, or the LIST
        window, are rewritten while they are outstanding get undefined results.
@@ -1142,15 +1314,46 @@ reads, from the SQ, LIST, PAYLOAD and DATA windows, when all of these hold:
 #. ``tx_tready`` is 1 and the credit checks never fail.
 #. No MWr, configuration write or CQ post arrives during the stream.
 #. Every data read hits in the first step of its walk and crosses into no further list
-   line. This holds when the reads of each context follow its list in order, every list line
-   that a walk reads holds at least one data entry (a line with only a chain descriptor
-   costs a step), and the last data entry of every list line ends on a 64-byte boundary
-   (see Cursor and steps).
+   line. This holds when the reads of each context follow its list in order and every list
+   line that a walk reads holds at least one data entry (a line with only a chain
+   descriptor costs a step). In releases 1.1 and 1.2 the last data entry of every list line
+   must also end on a 64-byte boundary (see Cursor and steps).
 #. When two reads of one context follow each other on RX with no other read between them,
    the first has at least two chunks. Reads of alternating contexts, or with a window read
    between them, meet this with chunks of any number.
 #. LIST-window reads and data reads are not mixed in the stream, because the chunks of a
    LIST-window read and the walk steps share the LIST bank port.
+
+In-order rate
+~~~~~~~~~~~~~
+
+The in-order figure measures data reads that follow their lists in order across list lines
+that end inside a 64-byte line, where the stored end decides the rate. The testbench prints
+it as ``FIGURE inorder_rate_pct``, which is 100 times the CplD beats divided by the cycles
+from the first to the last beat of an in-order run. An in-order run has all of these
+properties:
+
+- Every context is read. Each read is one chunk that takes one whole data entry inside one
+  64-byte host line, and starts at the first byte of the next data entry of its list in list
+  order.
+- The lists are SGL lists. Every list line ends in a data entry whose end lies inside a
+  64-byte line, and the first data entry of the next line continues it.
+- The contexts are interleaved so that no two adjacent reads are of one context.
+- ``tx_tready`` is 1 and the credit checks never fail.
+- No LIST-window read is made.
+- Every list line that a walk reads holds a data entry.
+
+For example, list line k of a context can hold four data blocks of 16 bytes at H + 0x10,
+H + 0x40, H + 0x80 and H + 0xC0, with H = 0x1000 + 0xC0 x k. The block at H + 0xC0 ends at
+H + 0xD0, where the first block of line k + 1 starts.
+
+In such a run the walk steps set the rate. Release 1.1's cursor rule keeps the cursor on
+each list line after its last entry is read, so the first read of every further line takes
+one further step, which costs two cycles of bank issue. With n data entries a line that
+gives n/(n + 2) of full rate, about 67% at four. With the stored end every read resolves in
+its first step and the run keeps one beat per cycle, so the figure is 100. The sign-off
+goal ``bench_min_inorder_rate_pct``, the lowest figure over the bench runs that print it,
+must be at least 100, beside ``cpld_rate_pct``.
 
 Scan
 ----

@@ -10,6 +10,14 @@ tag, and the head doorbell is written back to the SSD. The block is one flat lev
 with one clock, ``core_clk``. Stepping A signs off at 1.000 ns. Stepping B signs off at
 0.962 ns by a timing ECO on the routed stepping A database.
 
+This document describes release 2.0, a derivative of release 1.1 for a new floorplan slot.
+Release 2.0 adds a stored end to each list context, so that reads in list order keep full
+rate where a list line ends inside a 64-byte line (section Stored end), and takes the
+outline that 52% starting utilization gives to the larger netlist. The units, windows,
+pipeline, latency, macros, pins and their order, clocks, modes and power grid plan are
+release 1.1's, and stepping C of release 1.2 is not part of it. Figures below that come
+from a build are release 1.x's until release 2.0's own runs replace them.
+
 What is seen at the ports, the registers and every ordering rule are given in the document
 Lufira-HMR interface, which a testbench is written from. This document describes how the
 block meets it: the units, the pipeline and its latency, the stall and skid design, the
@@ -21,6 +29,13 @@ whole block counted 43,035 cells at 8 contexts, 43,958 at 10 and 45,210 at 12, w
 buffers and ties (runs record First synthesis and the number of contexts). Twelve contexts
 come nearest the planned 48,000 cells (5.8% under it), so the top's default is 12, and the
 block is built at that value. Every unit is at full size, with all 18 macros.
+
+Release 2.0 keeps 12 contexts. Its planned size is release 1.1's 47,725 synthesized cells
+plus the stored ends and their select and enable logic, about 51,500 cells, which its trial
+synthesis counts. Fewer contexts would bring the count nearer 48,000 but take walks away
+from the released function, so the parameter is not set again. The 48,000 cells of the
+requirements estimate release 1.x's netlist. The locked cell ceiling is twice the planned
+size, 103,000.
 
 Units
 -----
@@ -124,16 +139,17 @@ registered at that edge.
      - Decode, byte count, first byte F, window match on F, read into the walker's queue
    * - 2
      - Walk issue
-     - Queue head or further step, cursor, LIST line into the macro. Window and failed
-       reads pass as requests.
+     - Queue head or further step, cursor and walk end, LIST line into the macro. Window
+       and failed reads pass as requests.
    * - 3
      - Walk resolve
      - LIST data in, and per slot the hit, overrun and end bits, the run bits and the
        candidate payload line, with the next line, registered
    * - 4
      - Bank issue
-     - First-hit select, cursor update, read to the head register, prefetch queue or
-       ring, chunk line to the bank macro, span and lower address registered with the beat
+     - First-hit select, cursor and stored-end update, read to the head register,
+       prefetch queue or ring, chunk line to the bank macro, span and lower address
+       registered with the beat
    * - 5
      - Capture
      - Bank data registered at the channel mouth, Length and Byte Count of the beat
@@ -169,12 +185,12 @@ cycle, and holds the next read while the queue is full. A read stays in the queu
 leaves the walker, so it can be issued again from there.
 
 In the cycle after edge 1, the queue head selects its context's cursor by a one-hot select
-and drives the cursor line to the LIST macro. A read that needs a further step goes ahead
-of the queue and drives its next line from the resolve registers. At edge 2 the macro takes
-the address and the walk issue stage registers the read, its cursor and the context's list
-format, page shift and payload base. When the LIST port is refused (a LIST-window chunk
-issues, or a LIST write is pending) the stage is left empty and the step is asked again,
-because the grant only sets the valid bit.
+and drives the cursor line to the LIST macro. A read that needs a further step goes ahead of
+the queue and drives its next line from the resolve registers. At edge 2 the macro takes the
+address and the walk issue stage registers the read, its cursor, the walk's end and the
+context's list format, page shift and payload base. When the LIST port is refused (a
+LIST-window chunk issues, or a LIST write is pending) the stage is left empty and the step
+is asked again, because the grant only sets the valid bit.
 
 In the cycle after edge 2 the LIST line arrives. The walk is split over two cycles because
 a 64-bit subtract, a length compare and the priority over four or eight entries do not fit
@@ -189,44 +205,47 @@ and whether it is the walk's start line are formed beside it.
 
 For SGL lines the resolve cycle also follows runs of data blocks. It forms each block's end,
 address plus length in 64 bits, and compares each data block's address with the end of the
-data block before it in list order: the one before it in the line, past any skipped slot,
-or for the line's first data block the end carried from the steps before. The resolve
-registers carry that end and a valid bit from one step to the next. A walk's first step has
-no carried end, because the cursor's P already counts the first block's shared line, and
-neither has the step after a wrap to the head. Per slot the cycle registers whether the
-block continues the one before it, whether it shares that block's last line, whether it
-holds the read's end, and whether it holds the read's end or ends past the read's first
-chunk. For a hit in each slot, and for a run carried into the line, it registers whether the
-run crosses into the next line: every data block from the run's start on continues it and
-ends before the read does, the line does not hold the list's last data block, and the run
-has crossing steps left. Bits 12 to 6 of the end of each possible last block of a run are
-registered for a failed read. Everything is registered at edge 3.
+data block before it in list order: the one before it in the line, past any skipped slot, or
+for the line's first data block the walk's end from the walk issue stage (see Stored end).
+The resolve registers carry the end of the last data block read, and a valid bit, to the
+walk's next step, and the step after a wrap to the head has no end. In release 1.x a walk's
+first step had no end, because its cursor's P already counted the first block's shared line.
+Per slot the cycle registers whether the block continues the one before it, whether it
+shares that block's last line, whether it holds the read's end, and whether it holds the
+read's end or ends past the read's first chunk. For a hit in each slot, and for a run
+carried into the line, it registers whether the run crosses into the next line: every data
+block from the run's start on continues it and ends before the read does, the line does not
+hold the list's last data block, and the run has crossing steps left. Bits 12 to 6 of the
+end of each possible last block of a run are registered for a failed read. Everything is
+registered at edge 3.
 
 In the cycle after edge 3 the first hit is chosen by a tree of two-way selects that
 registered bits steer, and the result goes to the tag tracker with no further register.
 Before the tree each SGL candidate is lowered by one for each shared line up to its slot. A
 read is resolved when its run holds its end, or when the run ends before it, at a data block
-that the next one does not continue, at the list's last data block or at the crossing
-limit. A run that ends in the read's first chunk gives a failed read with Completer Abort as
+that the next one does not continue, at the list's last data block or at the crossing limit.
+A run that ends in the read's first chunk gives a failed read with Completer Abort as
 before, and one that ends later gives a payload read flagged to fail, with the number of the
 chunk that holds the first byte past the run. A read whose run reaches the line's last data
 block without its end drives the next LIST line in this cycle, like a further walk step, and
 keeps its payload line in its queue entry. In that crossing step no hit is sought: the run
-goes on with the line's first data block if it continues the carried end, and a line
-without data blocks leaves it as it is. The search's limits (the start line and 256 steps)
-do not end a run, whose crossing steps are counted from the hit, at most 255. Each further
-list line costs two edges. The cursor is written at edge 4 with the last line that the walk
-read and that line's P, less one when the line's first data block shares the line before
-it, and is not written after a run that the crossing limit ends. It moves on to the next
-line only when the read ends exactly at the end of the line's last data entry, and for SGL
-only when that end lies on a 64-byte boundary. A read behind a read that needs a further
-step, or behind a resolved read that the tag tracker cannot take yet, is dropped from walk
-issue and issued again from the queue.
+goes on with the line's first data block if it continues the carried end, and a line without
+data blocks leaves it as it is. The search's limits (the start line and 256 steps) do not
+end a run, whose crossing steps are counted from the hit, at most 255. Each further list
+line costs two edges. The cursor is written at edge 4 with the last line that the walk read
+and that line's P, less one when the line's first data block shares the line before it, and
+is not written after a run that the crossing limit ends. It moves on to the next line when
+the read ends exactly at the end of the line's last data entry, and the stored end is
+written with it. In release 1.x an SGL cursor moved on only when that end lies on a 64-byte
+boundary. A read behind a read that needs a further step, or behind a resolved read that the
+tag tracker cannot take yet, is dropped from walk issue and issued again from the queue.
 
-A read must step from the cursor that every earlier read of its context left. A data read
-whose context has a read in walk issue waits one cycle, then takes the cursor forwarded
-from walk resolve. While an earlier read of the context is still walking, the later read
-waits until the walk ends.
+A read must step from the cursor and stored end that every earlier read of its context
+left. Both are written only at the edge that ends the resolve cycle, so a first step issued
+while a read of its context is in walk resolve takes the cursor forwarded from walk
+resolve, and the end and valid bit forwarded beside it. A data read whose context has a
+read in walk issue waits one cycle, then does the same. While an earlier read of the
+context is still walking, the later read waits until the walk ends.
 
 For PRP lines the page size comes from the context's page shift, and the chain slot is
 recognised from the line number and the remaining entry count. A PRP read never runs past
@@ -243,9 +262,71 @@ payload line mapping, runs and the Completer Abort cases are given in the interf
 document, section List walk.
 
 A configuration write to the registers takes effect when it leaves the classifier, in RX
-order, and does not wait for earlier walks. The context's cursor is set to its head one
-cycle later, and a read of that context still in the walker does not write its cursor
-back. The result of such a read is undefined (Lufira-HMR interface, section Configuration).
+order, and does not wait for earlier walks. The context's cursor is set to its head, and its
+stored end cleared, one cycle later, and a read of that context still in the walker writes
+neither back. The result of such a read is undefined (Lufira-HMR interface, section
+Configuration).
+
+Stored end
+~~~~~~~~~~
+
+Each context keeps a stored end beside its cursor: the 64-bit end a + n of the last data
+entry of the line at which its cursor last moved on, and a valid bit. The 12 contexts take
+780 flops, which stand with the cursors in the walker under the LIST macros. The rules seen
+at the ports, with worked cases, are in the interface document (Lufira-HMR interface, Stored
+end). This section gives how the walker keeps them.
+
+The stored end has the cursor's write enable, so it is written at edge 4 whenever the cursor
+is written and held whenever the cursor is held. The valid bit is set only when the cursor
+moves on, other than by the wrap to the head, past a last data entry whose end has bits 5 to
+0 not all 0, and the end then loads that entry's end, which is also the read's end F plus
+byte count. On that move-on the cursor's P is the walk's position after the line's last data
+block, not lowered for a share, because the next line has not been read. Every other cursor
+write clears the valid bit: reset, a configuration write to the context's registers (one
+cycle after it leaves the classifier), a hit that leaves the cursor on a line it read (the
+cursor's own line or a further one), and the wrap. A walk that ends without a hit, or a run
+that the crossing limit ends, writes neither.
+
+The walk issue stage holds a walk end of 64 bits and a valid bit for the step that it
+issues, loaded at the same edge as the cursor and the LIST address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Step
+     - Walk end loaded from
+   * - First step from the queue
+     - The context's stored end and valid bit, by the same one-hot select as the cursor
+   * - First step that takes the forwarded cursor
+     - The end and valid bit that walk resolve forwards beside the cursor, which are the
+       values written into the context's stored end at the same edge
+   * - Further step, in a search or a crossing
+     - The end and valid bit in the resolve registers, which the step before of the same
+       read left there, with the valid bit cleared after the wrap to the head
+
+In the resolve cycle the first data block of the line is compared with the walk end. When
+they are equal and bits 5 to 0 of the end are not all 0, the block shares the line before
+it, and every candidate of the line is lowered by one, as for an end carried from an earlier
+step in release 1.1. A line without data blocks passes the walk end on to the resolve
+registers unchanged. The first step never compares with the end in the resolve registers,
+which belongs to whichever read resolved last, often one of another context (Lufira-HMR
+design review, E4).
+
+The select among the 12 stored ends is made before edge 2, like the cursor select, so the
+compare behind the LIST macro output starts from a flop of the walk issue stage and is no
+longer than in release 1.1. The forwarded end leaves the same first-hit select and cursor
+update as the forwarded cursor and is registered in the issue cycle with it (design review,
+G3). A read dropped from walk issue and issued again from the queue loads its walk end again
+by the same rules. The walker is never stalled by S, so a TX stall does not reach the stored
+ends. No stage is added, so a read found in walk step n still transfers at edge
+10 + 2(n - 1). The stored ends and their select and enable logic make up most of release
+2.0's growth over release 1.1, about 3,800 cells.
+
+A LIST write changes no cursor or stored end. The interface requires a register write to the
+context between a change of its list and its next read (Lufira-HMR interface, Ordering and
+shared resources, and design review, G6), because clearing the end alone would leave a
+cursor whose P assumes the old share.
 
 Bank issue and tag ring
 ~~~~~~~~~~~~~~~~~~~~~~~
