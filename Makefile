@@ -22,7 +22,7 @@ STAGES := $(SYNTH_DIR)/stages
 SNAPSHOT := $(SYNTH_DIR)/source
 FUNC_SDC := constraints/lufira_hmr_func.sdc
 SHIFT_SDC := constraints/lufira_hmr_shift.sdc
-SIGNOFF := signoff/lufira_hmr.toml
+SIGNOFF := signoff/lufira_hmr_2.toml
 
 # RTL sources, from design.json where it exists
 ifneq ($(wildcard design.json),)
@@ -48,14 +48,13 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 
 # Checks that run on every landing, in this order
-# The layout stops after detailed placement, which the floorplan check reads.
+# The layout stops after detailed placement, which the floorplan and pin checks read.
 ci: bench-ci synth equivalence sdc place_global place equivalence-scan early check_floorplan check_floorplan_bad \
-	reset_xcheck reset_xcheck_bad scan_shift scan_shift_bad vt_share vt_share_bad \
-	r11-bench-ci r11-synth r11-equivalence r11-place r11-early r11-check-floorplan
+	pin-order-check pin-order-check-bad reset_xcheck reset_xcheck_bad scan_shift scan_shift_bad vt_share vt_share_bad
 .NOTPARALLEL: ci
 
 # layout, checks and views, then the stamps that decide which stages to redo
-include flow/flow.mk flow/backend.mk flow/checks.mk flow/eco.mk flow/views.mk flow/release11.mk
+include flow/flow.mk flow/backend.mk flow/checks.mk flow/eco.mk flow/views.mk flow/final.mk
 include flow/stamps.mk
 
 SIGNOFF_JOBS ?= $(THREADS)
@@ -114,33 +113,25 @@ bench:
 bench-ci:
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench-ci
 
-# Sign-off of both steppings: stepping A's layout at 1.000 ns and stepping B's ECO layout at
-# 0.962 ns, each with the whole sign-off run and the project's own checks, the ECO netlist's
-# equivalence with the frozen netlist, and the hand-off views of both
+# Sign-off of stepping A: the whole sign-off run on the final layout and the project's own
+# checks, the final netlist's equivalence with the synthesized one, and the hand-off views
 # Every check runs even when an earlier one fails, and the table at the end gives each verdict.
-# Only SIGNOFF PASS passes, since OPEN means that misses are still listed as pending. The two
-# sign-off runs go one at a time, as each needs most of the memory.
+# Only SIGNOFF PASS passes, since OPEN means that misses are still listed as pending.
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_LOGS := $(BUILD)/signoff/own
-FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+FINAL_NETLIST := $(FINAL_DIR)/6_final.v
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run, to be committed
 SIGNOFF_FLAGS ?=
-signoff_checks.A := signoff scan_shift reset_xcheck vt_share check_floorplan clock-report views
-signoff_checks.B := eco-equivalence signoff scan_shift vt_share check_floorplan clock-report views
-signoff_command.A.signoff := flock $(BUILD)/signoff.lock signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
-signoff_command.A.scan_shift := $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST)
-signoff_command.A.reset_xcheck := $(MAKE) --no-print-directory reset_xcheck
-signoff_command.A.vt_share := $(MAKE) --no-print-directory vt_share VT_NETLIST=$(FINAL_NETLIST)
-signoff_command.A.check_floorplan := $(MAKE) --no-print-directory check_floorplan
-signoff_command.A.clock-report := $(MAKE) --no-print-directory clock-report
-signoff_command.A.views := $(MAKE) --no-print-directory check_views STEPPING=A
-signoff_command.B.eco-equivalence := $(MAKE) --no-print-directory eco-equivalence
-signoff_command.B.signoff := flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_B_OUT)
-signoff_command.B.scan_shift := $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_DIR)/checks
-signoff_command.B.vt_share := $(MAKE) --no-print-directory vt_share VT_NETLIST=$(ECO_NETLIST)
-signoff_command.B.check_floorplan := $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(ECO_FINAL)/6_final.def
-signoff_command.B.clock-report := $(MAKE) --no-print-directory clock-report-b
-signoff_command.B.views := $(MAKE) --no-print-directory check_views STEPPING=B
+signoff_checks.A := final-equivalence signoff scan_shift reset_xcheck vt_share check_floorplan clock-report views pin-order
+signoff_command.A.final-equivalence = $(MAKE) --no-print-directory final-equivalence
+signoff_command.A.signoff = flock $(BUILD)/signoff.lock signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+signoff_command.A.scan_shift = $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) CHECKS_DIR=$(BUILD)/checks/A
+signoff_command.A.reset_xcheck = $(MAKE) --no-print-directory reset_xcheck
+signoff_command.A.vt_share = $(MAKE) --no-print-directory vt_share VT_NETLIST=$(FINAL_NETLIST)
+signoff_command.A.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(FINAL_DIR)/6_final.def
+signoff_command.A.clock-report = $(MAKE) --no-print-directory final-clock-report
+signoff_command.A.views = $(final_make) check_views STEPPING=A
+signoff_command.A.pin-order = $(MAKE) --no-print-directory pin-order-check PIN_ORDER_DEF=$(FINAL_DIR)/6_final.def
 
 # Run one check of a stepping into its log and note its verdict
 # The sign-off command exits 0 on OPEN as well, so its verdict comes from its last line. The
@@ -158,7 +149,7 @@ case $(2) in \
   clock-report) if [ $$verdict = PASS ]; then verdict=written; fi ;; \
 esac; \
 case $$verdict in PASS|written) ;; *) failed=$$((failed + 1)) ;; esac; \
-printf '%-9s %-16s %-8s %s\n' $(1) $(2) $$verdict $$log >> $(SIGNOFF_LOGS)/summary.txt;
+printf '%-9s %-18s %-8s %s\n' $(1) $(2) $$verdict $$log >> $(SIGNOFF_LOGS)/summary.txt;
 endef
 
 # Run the checks of the steppings given, then print the table and the verdict
@@ -167,7 +158,7 @@ define run_signoff
   echo "the sign-off configurations read the layout in build/, so make signoff runs only with the default BUILD"; exit 1; \
 fi
 @set -o pipefail; mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log; \
-printf '%-9s %-16s %-8s %s\n' stepping check verdict log > $(SIGNOFF_LOGS)/summary.txt; \
+printf '%-9s %-18s %-8s %s\n' stepping check verdict log > $(SIGNOFF_LOGS)/summary.txt; \
 failed=0; \
 $(foreach stepping,$(1),$(foreach check,$(signoff_checks.$(stepping)),$(call run_signoff_check,$(stepping),$(check)))) \
 echo; echo "sign-off of $(TOP), stepping $(1)"; cat $(SIGNOFF_LOGS)/summary.txt; \
@@ -179,58 +170,21 @@ if [ $$failed -gt 0 ]; then echo "$$failed of $$total checks did not pass"; exit
 echo "every check passed: $$total of $$total"
 endef
 
-SIGNOFF_INPUTS.A := $(FINAL_GDS) $(FINAL_VIEWS) $(call view_files,A)
-SIGNOFF_INPUTS.B := $(ECO_VIEWS) $(ECO_GDS) $(call view_files,B)
-
-.PHONY: signoff-a signoff-b signoff-c signoff-1.0 signoff-1.0-a signoff-1.0-b
-
-# the three steppings of release 1.2, from a clean checkout: release 1.0's stepping A to its
-# routed views, release 1.1's stepping A laid out on release 1.0's floorplan with its spare
-# cells, the timing ECO rounds of steppings B and C on it, and the views of all three
-# The frozen check of stepping A compares it with release 1.0's routed DEF.
-signoff: r11-views $(FINAL_VIEWS)
-	$(call run_signoff,A-1.1 B-1.1 C-1.1)
-
-# one stepping alone, while working
-signoff-a: r11-views $(FINAL_VIEWS)
-	$(call run_signoff,A-1.1)
-
-signoff-b: r11-views
-	$(call run_signoff,B-1.1)
-
-signoff-c: r11-views
-	$(call run_signoff,C-1.1)
-
-# release 1.0's steppings, which its own release commit signs off
-signoff-1.0: $(SIGNOFF_INPUTS.A) $(SIGNOFF_INPUTS.B) $(VIEW_LEF_DIFF)
-	$(call run_signoff,A B)
-
-signoff-1.0-a: $(SIGNOFF_INPUTS.A)
+# release 2.0's stepping A from a clean checkout: synthesis, the layout to its routed views,
+# the spare cells, the final layout, its GDS and views, then every check
+.PHONY: signoff-a
+signoff: final-views
 	$(call run_signoff,A)
 
-signoff-1.0-b: $(SIGNOFF_INPUTS.B)
-	$(call run_signoff,B)
+signoff-a: signoff
 
-# The worst setup paths of a stepping's last sign-off run, timed at SS on sign-off's own
-# extraction and grouped by cause: make worst-paths [STEPPING=B] [SIGNOFF_RUN=build/signoff/b]
-worst_paths_netlist.A := $(FINAL_NETLIST)
-worst_paths_netlist.B := $(ECO_NETLIST)
-worst_paths_run.A := $(SIGNOFF_OUT)
-worst_paths_run.B := $(SIGNOFF_B_OUT)
-SIGNOFF_RUN ?= $(worst_paths_run.$(STEPPING))
-WORST_PATHS_NETLIST ?= $(worst_paths_netlist.$(STEPPING))
+# The worst setup paths of the last sign-off run, timed at SS on sign-off's own
+# extraction and grouped by cause: make worst-paths [SIGNOFF_RUN=build/signoff/full]
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)
+WORST_PATHS_NETLIST ?= $(FINAL_NETLIST)
 .PHONY: worst-paths
 worst-paths:
 	env PATHS_NETLIST=$(WORST_PATHS_NETLIST) PATHS_SDC=$(SIGNOFF_RUN)/timing/func/SS/effective.sdc \
 	  PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef PATHS_REPORT=$(SIGNOFF_RUN)/worst_paths.rpt \
 	  sta -no_init -exit scripts/worst_paths.tcl
 	python3 scripts/group_paths.py $(SIGNOFF_RUN)/worst_paths.rpt | tee $(SIGNOFF_RUN)/worst_paths.txt
-
-# The pin order file from stepping A's routed DEF, to be committed, and the proof that stepping
-# B's routed DEF gives the same file
-.PHONY: pin-order
-pin-order: $(FLOW_DIR)/6_final.def $(ECO_FINAL)/6_final.def
-	tclsh scripts/pin_order.tcl $(FLOW_DIR)/6_final.def doc/pin_order.csv
-	tclsh scripts/pin_order.tcl $(ECO_FINAL)/6_final.def $(ECO_DIR)/pin_order.csv
-	cmp doc/pin_order.csv $(ECO_DIR)/pin_order.csv
-	@echo "the pin order of stepping B equals that of stepping A"

@@ -33,6 +33,14 @@ set site_name asap7sc7p5t
 set start_utilization 0.52
 set aspect_ratio 1.6
 set core_margin 2.16
+
+# Outline of release 2.0, from its trial scan netlist with spares at 52% and aspect 1.60
+# The floorplan stops unless the core is whole sites and rows, and the die the core with the
+# margin on each side.
+set core_width 292.950
+set core_height 183.060
+set die_width 297.270
+set die_height 187.380
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -79,6 +87,10 @@ set east_groups {tx_tdata tx_tkeep tx_tuser tx_tvalid tx_tlast tx_tready tx_cred
   tx_credit_ph tx_credit_pd tx_credit_infinite}
 set clock_port core_clk
 
+# The clock keeps the slot of the released pin order, between rx_tuser[105] and rx_tuser[106],
+# so that a taller outline moves the west pins but not their order.
+set clock_pin_slot 649
+
 # taps, spaced inside the kit's 30 um reach
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 24
@@ -104,3 +116,25 @@ set m8_m9_cut_pitch 0.114
 
 # placement
 set place_density 0.60
+
+# spare cells, about 1% of the standard cells
+# One cluster of spares shares one tie cell.
+# Each entry is a kind and a master for each of two alternating clusters. The kit has no
+# multiplexer cell, so a mux spare is an AO22 with an inverter for the select.
+set tie_master TIELOx1_ASAP7_75t_R
+set flop_master DFFHQNx1_ASAP7_75t_R
+set cluster_cells {
+  inverter         INVx1_ASAP7_75t_R   INVx1_ASAP7_75t_R
+  inverter         INVx2_ASAP7_75t_R   INVx2_ASAP7_75t_R
+  buffer           BUFx2_ASAP7_75t_R   BUFx4_ASAP7_75t_R
+  nand2            NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+  nand2            NAND2x1_ASAP7_75t_R NAND2x2_ASAP7_75t_R
+  nor2             NOR2x1_ASAP7_75t_R  NOR2x1_ASAP7_75t_R
+  nor2             NOR2x1_ASAP7_75t_R  NOR2x2_ASAP7_75t_R
+  and_or           AO21x1_ASAP7_75t_R  OA21x2_ASAP7_75t_R
+  and_or_inverting AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+  and_or_inverting AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
+  mux              AO22x1_ASAP7_75t_R  AO22x1_ASAP7_75t_R
+  mux              INVx1_ASAP7_75t_R   INVx1_ASAP7_75t_R
+}
+set spare_share 0.01

@@ -1,23 +1,17 @@
 # Lufira-HMR timing ECO steppings
 
-# Stepping B's round 1 reads the routed stepping A database, and its round 2 round 1's routed
-# database. Stepping C's round 1 reads stepping B's last round, and each later round the one
-# before it; stepping C is built from release 1.1's database only. The last round's layout is
-# the stepping. Each round writes only under its own folder.
-ECO_STEPPINGS := B C
+# Stepping B's round 1 reads the routed stepping A database, and each later round the one
+# before it. The last round's layout is the stepping. Each round writes only under its own
+# folder.
+ECO_STEPPINGS := B
 eco_dir.B := $(BUILD)/eco
-eco_dir.C := $(BUILD)/eco-c
 eco_rounds.B := 1 2
-eco_rounds.C := 1
 eco_sdc.B := constraints/lufira_hmr_func_b.sdc
-eco_sdc.C := constraints/lufira_hmr_func_c.sdc
 ECO_DIR := $(eco_dir.B)
 ECO_ROUNDS := $(eco_rounds.B)
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 ECO_LOGS := $(ECO_DIR)/logs
 FUNC_B_SDC := $(eco_sdc.B)
-SIGNOFF_B := signoff/lufira_hmr_b.toml
-SIGNOFF_B_OUT ?= $(BUILD)/signoff/b
 
 eco_round_dir = $(eco_dir.$(1))/round$(2)
 eco_round_views = $(foreach file,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_shift.sdc 6_final.spef \
@@ -30,7 +24,6 @@ eco_last_dir = $(call eco_round_dir,$(1),$(lastword $(eco_rounds.$(1))))
 ECO_BASE_RECORD := $(call eco_round_dir,B,1)/eco_base_cells.txt
 eco_round_start.B.1 := $(FLOW_DIR)
 eco_round_base.B.1 :=
-eco_round_start.C.1 := $(call eco_last_dir,B)
 # Rounds are numbered from 1, so the round before round N is word N of "x 1 2 ...".
 $(foreach stepping,$(ECO_STEPPINGS),$(foreach round,$(filter-out 1,$(eco_rounds.$(stepping))), \
   $(eval eco_round_start.$(stepping).$(round) := $(call eco_round_dir,$(stepping),$(word $(round),x $(eco_rounds.$(stepping)))))))
@@ -43,27 +36,16 @@ ECO_VIEWS := $(call eco_round_views,B,$(ECO_LAST))
 ECO_GDS := $(ECO_FINAL)/6_final.gds
 ECO_NETLIST := $(ECO_FINAL)/6_final.v
 
-# stepping C's layout
-ECO_C_DIR := $(eco_dir.C)
-ECO_C_ROUNDS := $(eco_rounds.C)
-ECO_C_FINAL := $(call eco_last_dir,C)
-ECO_C_VIEWS := $(call eco_round_views,C,$(lastword $(ECO_C_ROUNDS)))
-ECO_C_GDS := $(ECO_C_FINAL)/6_final.gds
-ECO_C_NETLIST := $(ECO_C_FINAL)/6_final.v
-FUNC_C_SDC := $(eco_sdc.C)
-
 # The ECO may use SLVT cells as well, so the GDS merge reads their layouts too.
 ECO_VT_TAGS := $(VT_TAGS) SL
 ECO_GDS_LEFS := $(filter-out %_1x_220121a.lef,$(GDS_LEFS)) \
 	$(foreach tag,$(ECO_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 ECO_GDS_CELLS := $(foreach tag,$(ECO_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: eco eco-c eco-equivalence signoff-b \
+.PHONY: eco eco-equivalence \
 	$(foreach stepping,$(ECO_STEPPINGS),$(foreach round,$(eco_rounds.$(stepping)),eco-$(stepping)-round$(round)))
 
 eco: $(foreach round,$(eco_rounds.B),eco-B-round$(round)) $(ECO_GDS)
-
-eco-c: $(foreach round,$(eco_rounds.C),eco-C-round$(round)) $(ECO_C_GDS)
 
 # One round's rule: a round that misses timing or the cell budget leaves no views behind, so
 # that make runs it again. Its worst paths are grouped by cause after it.
@@ -114,14 +96,6 @@ eco-equivalence: $(NETLIST) $(ECO_NETLIST)
 	$(scan_reference_command)
 	$(equivalence_command) $(ECO_DIR)/equivalence $(SCAN_REFERENCE) $(ECO_NETLIST) $(STAGES) scan
 
-# the record of every round: the cells touched and the figures before and after, to be committed
-ECO_RECORDS := $(foreach round,$(ECO_ROUNDS),runs/eco-b-round$(round)-cells.csv runs/eco-b-round$(round)-summary.txt)
-.PHONY: eco-records
-eco-records: $(foreach round,$(ECO_ROUNDS),$(call eco_round_views,B,$(round)))
-	$(foreach round,$(ECO_ROUNDS),cp $(call eco_round_dir,B,$(round))/reports/6_eco_cells.csv runs/eco-b-round$(round)-cells.csv; \
-	  cp $(call eco_round_dir,B,$(round))/reports/6_eco_summary.txt runs/eco-b-round$(round)-summary.txt;)
-	@echo "wrote $(ECO_RECORDS)"
-
 # clock tree report of each stepping's layout, which the ECO leaves as it was
 define eco_clock_report_rule
 $(call eco_last_dir,$(1))/reports/6_clock.rpt: | $(call eco_last_dir,$(1))/6_final.odb $(call eco_last_dir,$(1))/6_final.spef \
@@ -136,9 +110,8 @@ STAMPED_STAGES += eco_clock_report_$(1)
 endef
 $(foreach stepping,$(ECO_STEPPINGS),$(eval $(call eco_clock_report_rule,$(stepping))))
 ECO_CLOCK_REPORT := $(ECO_FINAL)/reports/6_clock.rpt
-.PHONY: clock-report-b clock-report-c
+.PHONY: clock-report-b
 clock-report-b: $(ECO_CLOCK_REPORT)
-clock-report-c: $(ECO_C_FINAL)/reports/6_clock.rpt
 
 # small picture of stepping B's routed block, for the README
 ROUTED_PICTURE_B := doc/images/routed_b_small.png

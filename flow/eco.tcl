@@ -14,7 +14,7 @@ set start_dir [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "build
 set eco_dir [expr {[info exists ::env(ECO_RESULTS)] ? $::env(ECO_RESULTS) : "build/eco/round1"}]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set base_record [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : ""}]
-set func_sdc [dict get {B constraints/lufira_hmr_func_b.sdc C constraints/lufira_hmr_func_c.sdc} $stepping]
+set func_sdc [dict get {B constraints/lufira_hmr_func_b.sdc} $stepping]
 set mode_sdcs [list func $func_sdc shift constraints/lufira_hmr_shift.sdc]
 set fill_cells [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag }]]
 

@@ -34,25 +34,7 @@ if {[[block] findInst spare_tie_band_00] ne "NULL"} {
   error "the database already holds spare cells"
 }
 
-# One cluster of spares, sharing one tie cell
-# Each entry is a kind and a master for each of two alternating clusters. The kit has no
-# multiplexer cell, so a mux spare is an AO22 with an inverter for the select.
-set tie_master TIELOx1_ASAP7_75t_R
-set flop_master DFFHQNx1_ASAP7_75t_R
-set cluster_cells {
-  inverter         INVx1_ASAP7_75t_R   INVx1_ASAP7_75t_R
-  inverter         INVx2_ASAP7_75t_R   INVx2_ASAP7_75t_R
-  buffer           BUFx2_ASAP7_75t_R   BUFx4_ASAP7_75t_R
-  nand2            NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
-  nand2            NAND2x1_ASAP7_75t_R NAND2x2_ASAP7_75t_R
-  nor2             NOR2x1_ASAP7_75t_R  NOR2x1_ASAP7_75t_R
-  nor2             NOR2x1_ASAP7_75t_R  NOR2x2_ASAP7_75t_R
-  and_or           AO21x1_ASAP7_75t_R  OA21x2_ASAP7_75t_R
-  and_or_inverting AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
-  and_or_inverting AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
-  mux              AO22x1_ASAP7_75t_R  AO22x1_ASAP7_75t_R
-  mux              INVx1_ASAP7_75t_R   INVx1_ASAP7_75t_R
-}
+# Check that the kit has every spare master
 set masters [list $tie_master $flop_master]
 foreach {kind first second} $cluster_cells {
   lappend masters $first $second
@@ -63,8 +45,7 @@ foreach master $masters {
   }
 }
 
-# Size the spares at 1% of the standard cells, with a flop in every second cluster
-set spare_share 0.01
+# Size the spares at the spare share of the standard cells, with a flop in every second cluster
 set cluster_size [expr {[llength $cluster_cells] / 3 + 0.5}]
 set cluster_count [expr {round($spare_share * $standard_cells / $cluster_size)}]
 puts [format "%d standard cells: %d clusters of %.1f spares" $standard_cells $cluster_count $cluster_size]

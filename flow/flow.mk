@@ -25,11 +25,16 @@ place: $(PLACED_DEF) $(PLACE_REPORT)
 place_report: $(PLACE_REPORT)
 place_picture: $(PLACED_PICTURE)
 
-# A later release keeps an earlier outline: FLOORPLAN_SCRIPT=floorplan_keep with
-# FLOORPLAN_OUTLINE_DEF in the environment.
-FLOORPLAN_SCRIPT ?= floorplan
-$(FLOW_DIR)/2_1_floorplan.odb: | $(NETLIST) $(FUNC_SDC) flow/$(FLOORPLAN_SCRIPT).tcl $(FLOW_COMMON)
-	$(call run_stage,$(FLOORPLAN_SCRIPT))
+$(FLOW_DIR)/2_1_floorplan.odb: | $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON)
+	$(call run_stage,floorplan)
+
+# the outline that the synthesized netlist gives, with its spares, printed by the floorplan's
+# first steps, which stop there
+.PHONY: outline
+outline: $(NETLIST)
+	mkdir -p $(FLOW_LOGS)
+	env FLOW_RESULTS=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) THREADS=$(THREADS) FLOORPLAN_MEASURE_ONLY=1 \
+	  $(ROUTER) -no_init -exit flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/outline.log; exit $${PIPESTATUS[0]}
 
 $(FLOW_DIR)/2_2_macros.odb: | $(FLOW_DIR)/2_1_floorplan.odb flow/macro_place.tcl $(FLOW_COMMON)
 	$(call run_stage,macro_place)

@@ -87,13 +87,20 @@ proc place_edge {x groups scan_port {clock ""}} {
     error "the band holds too few $::pin_layer tracks for $total pins"
   }
 
-  # Give the clock the slot nearest the middle, and shift the edge so that it lands there exactly
+  # Give the clock its slot in the released pin order, and shift the edge so that the clock
+  # lands exactly at the middle
   set shift 0
   if {$clock ne ""} {
     set middle_track [expr {round(($::middle - $::track_offset) / $::track_pitch)}]
-    set clock_slot [expr {round(($middle_track - $first_track) / $step)}]
+    set clock_slot $::clock_pin_slot
+    set step [expr {min($step, double($middle_track - $first_track) / $clock_slot)}]
     set shift [expr {$middle_track - $first_track - round($clock_slot * $step)}]
     set pins [linsert $pins $clock_slot $clock]
+  }
+  set top_y [expr {$::track_offset + ($first_track + $shift + round(($total - 1) * $step)) * $::track_pitch}]
+  set bottom_y [expr {$::track_offset + ($first_track + $shift) * $::track_pitch}]
+  if {$bottom_y < $::core_y0 || $top_y > $::die_y1 - $::core_y0} {
+    error [format "the edge's pins run from y %.3f to %.3f um, outside the core's height" $bottom_y $top_y]
   }
 
   set slot 0

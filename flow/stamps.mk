@@ -11,7 +11,7 @@ synth_inputs = $(RTL_FILES) $(if $(RTL_INCLUDES),$(shell find $(RTL_INCLUDES) -t
 synth_settings = TOP N_CONTEXTS VTS LIBERTY
 synth_products = $(NETLIST)
 
-floorplan_inputs = $(NETLIST) $(FUNC_SDC) flow/$(FLOORPLAN_SCRIPT).tcl $(FLOW_COMMON) $(FLOORPLAN_OUTLINE_DEF)
+floorplan_inputs = $(NETLIST) $(FUNC_SDC) flow/floorplan.tcl $(FLOW_COMMON)
 floorplan_products = $(FLOW_DIR)/2_1_floorplan.odb
 macro_place_inputs = $(FLOW_DIR)/2_1_floorplan.odb $(FUNC_SDC) flow/macro_place.tcl $(FLOW_COMMON)
 macro_place_products = $(FLOW_DIR)/2_2_macros.odb

@@ -1,17 +1,13 @@
 # Lufira-HMR hand-off views of the steppings
-# build/views/A holds stepping A's views, from the routed database at 1.000 ns,
-# build/views/B stepping B's, from its last ECO round's at 0.962 ns, and build/views/C
-# stepping C's, from its last ECO round's at 0.926 ns. Release 1.0 has no stepping C, so its
-# build leaves it out.
+# build/views/A holds stepping A's views, from the final layout at 1.000 ns, and build/views/B
+# stepping B's, from its last ECO round's at 0.962 ns, once stepping B is built.
 
 VIEWS_DIR := $(BUILD)/views
-STEPPINGS ?= A B
+STEPPINGS ?= A
 view_source.A := $(FLOW_DIR)
 view_source.B := $(ECO_FINAL)
-view_source.C := $(ECO_C_FINAL)
 view_gds.A := $(FINAL_GDS)
 view_gds.B := $(ECO_GDS)
-view_gds.C := $(ECO_C_GDS)
 
 view_dir = $(VIEWS_DIR)/$(1)
 view_sdc = $(VIEWS_DIR)/$(1)/timing_model.sdc
@@ -19,7 +15,7 @@ view_lef = $(VIEWS_DIR)/$(1)/$(TOP).lef
 view_copies = $(foreach file,$(TOP).v $(TOP).sdc $(TOP)_shift.sdc $(TOP).spef $(TOP).gds,$(VIEWS_DIR)/$(1)/$(file))
 view_files = $(call view_lef,$(1)) $(VIEWS_DIR)/$(1)/$(TOP)_SS.lib $(VIEWS_DIR)/$(1)/$(TOP)_FF.lib $(call view_copies,$(1))
 VIEW_FILES := $(foreach stepping,$(STEPPINGS),$(call view_files,$(stepping)))
-VIEW_LEF_DIFF := $(VIEWS_DIR)/lef_diff.txt
+VIEW_LEF_DIFF := $(if $(filter-out A,$(STEPPINGS)),$(VIEWS_DIR)/lef_diff.txt)
 
 write_view = mkdir -p $(FLOW_LOGS) && env FLOW_RESULTS=$(view_source.$(1)) THREADS=$(THREADS) \
 	VIEWS_DIR=$(call view_dir,$(1)) VIEW_CORNER=$(2) VIEW_SDC=$(call view_sdc,$(1)) $(3) \
@@ -67,7 +63,7 @@ $(foreach stepping,$(STEPPINGS),$(call view_copies,$(stepping))):
 
 # Whether the ECO steppings' abstracts are the same as stepping A's, which the ECO's frozen
 # outline, pins and grid should give: the diffs are kept in the build, and every abstract ships.
-$(VIEW_LEF_DIFF): $(foreach stepping,$(STEPPINGS),$(call view_lef,$(stepping)))
+$(VIEWS_DIR)/lef_diff.txt: $(foreach stepping,$(STEPPINGS),$(call view_lef,$(stepping)))
 	@rm -f $@
 	@for stepping in $(filter-out A,$(STEPPINGS)); do \
 	  if diff $(call view_lef,A) $(VIEWS_DIR)/$$stepping/$(TOP).lef > $@.body; then \

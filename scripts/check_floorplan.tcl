@@ -1,6 +1,7 @@
 # Lufira-HMR floorplan and scan check
 
 source [file join [file dirname [info script]] .. flow config.tcl]
+set committed_outline [list $die_width $die_height $core_width $core_height]
 
 # targets of the specification
 set target_utilization 0.52
@@ -105,6 +106,19 @@ result [expr {abs($utilization - $target_utilization) <= 0.01}] utilization \
 set aspect [expr {$core_width / $core_height}]
 result [expr {abs($aspect - $target_aspect) <= 0.05}] aspect \
   [format "%.3f wide over high, target %.2f with the long side east-west" $aspect $target_aspect]
+
+# Outline: the die and the core exactly as the settings commit them
+set die [$block getDieArea]
+set die_size [list [um [expr {[$die xMax] - [$die xMin]}]] [um [expr {[$die yMax] - [$die yMin]}]]]
+set measured [list {*}$die_size [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+set mismatches {}
+foreach name {"die width" "die height" "core width" "core height"} want $committed_outline got $measured {
+  if {round($want * $dbu_per_micron) != round($got * $dbu_per_micron)} {
+    lappend mismatches [format "%s %.3f um, not %.3f" $name $got $want]
+  }
+}
+result [expr {[llength $mismatches] == 0}] outline \
+  [format "die %.3f x %.3f um, core %.3f x %.3f um, as committed %s" {*}$measured [join $mismatches ", "]]
 
 # Everything else on the placed design
 puts "== placed design ($placed_def)"

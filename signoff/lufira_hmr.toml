@@ -1,41 +1,0 @@
-# Lufira-HMR sign-off, base stepping at 1.000 ns
-
-include = ["signoff/lufira_hmr.limits.toml", "signoff/lufira_hmr.allow.toml"]
-design = "design.json"
-
-[files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lufira_hmr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lufira_hmr_shift.sdc"]
-
-# kit macros, simulated with the project's own models
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
-
-# the kit's register-file model has the wrong ports
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.v"]
-
-# scan chains are stitched after the floorplan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "muxed-D scan flops are swapped in and stitched after the floorplan"
-
-[power]
-workload = "test=workload"
