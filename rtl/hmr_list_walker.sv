@@ -64,6 +64,10 @@ module hmr_list_walker
   logic [N_CONTEXTS-1:0][15:0] cursor_remaining_q;
   logic [N_CONTEXTS-1:0][7:0] cursor_lines_q;
 
+  // stored ends, written with the cursor
+  logic [N_CONTEXTS-1:0][63:0] stored_end_q;
+  logic [N_CONTEXTS-1:0] stored_end_valid_q;
+
   // walk issue stage
   logic a_valid_q;
   logic a_walk_q;
@@ -80,7 +84,8 @@ module hmr_list_walker
   queued_read_t a_entry_q;
   logic [7:0] a_payload_base_q;
   logic a_run_q;
-  logic a_carried_q;
+  logic [63:0] a_end_q;
+  logic a_end_valid_q;
 
   // walk resolve stage
   logic b_valid_q;
@@ -519,13 +524,13 @@ module hmr_list_walker
   assign read_end_low = a_address_q[5:0] + a_entry_q.byte_count[5:0];
 
   // compare each block with the end of the block before it
-  // At the first data block of a line that end is carried from an earlier line, and skipped
-  // slots pass it on.
+  // At the first data block of a line that end is carried from an earlier line, or from the
+  // stored end on a first step, and skipped slots pass it on.
   always_comb begin
     logic [63:0] last_end;
     logic last_valid;
-    last_end = b_end_q;
-    last_valid = a_carried_q && b_end_valid_q;
+    last_end = a_end_q;
+    last_valid = a_end_valid_q;
     for (int j = 0; j < 4; j++) begin
       before_end[j] = last_end;
       before_valid[j] = last_valid;
@@ -601,6 +606,8 @@ module hmr_list_walker
   logic [7:0] after_line;
   logic [15:0] after_remaining;
   logic [7:0] after_lines;
+  logic [63:0] after_end;
+  logic after_end_valid;
   logic b_writes_cursor;
   logic walk_found;
   logic [3:0][2:0] shared_lines;
@@ -768,9 +775,8 @@ module hmr_list_walker
   assign b_continue = b_valid_q && !b_final;
   assign b_leaves = b_valid_q && b_final && rd_ready;
 
-  // An SGL read moves the cursor when its run reaches the line's last data block and ends
-  // with it on a 64-byte boundary, since only then can the next block share no line.
-  assign b_moves = b_sgl_q ? |(b_ends_q[3:0] & b_last_data_q[3:0]) && b_end_aligned_q
+  // move the cursor when the read ends with the line's last data entry
+  assign b_moves = b_sgl_q ? |(b_ends_q[3:0] & b_last_data_q[3:0])
                              && (b_run_q ? line_open : hit_open)
                            : |(first_hit & b_ends_q & b_last_data_q);
 
@@ -780,6 +786,12 @@ module hmr_list_walker
   assign after_remaining = b_moves ? b_next_remaining : b_remaining_q;
   assign after_lines = b_moves ? b_next_lines : b_lines_q - 8'(b_first_share_q);
   assign b_writes_cursor = b_leaves && b_walk_q && walk_found && b_write_q;
+
+  // keep the end for the next walk when the cursor moves on inside a 64-byte line
+  // The next line's P then still counts a line that its first block may share, and the
+  // next walk takes it off. The wrap to the head and every other cursor write clear it.
+  assign after_end = b_end_q;
+  assign after_end_valid = b_moves && !b_list_end_q && b_end_valid_q && !b_end_aligned_q;
 
   // resolved read to bank issue
   assign rd_valid = b_valid_q && b_final;
@@ -822,11 +834,15 @@ module hmr_list_walker
   logic [7:0] cursor_line;
   logic [15:0] cursor_remaining;
   logic [7:0] cursor_lines;
+  logic [63:0] cursor_end;
+  logic cursor_end_valid;
   logic head_blocked;
   logic head_bypass;
   logic [7:0] head_line;
   logic [15:0] head_remaining;
   logic [7:0] head_lines;
+  logic [63:0] head_end;
+  logic head_end_valid;
   logic fresh_open;
   logic fresh_request;
   logic fresh_issue;
@@ -861,6 +877,23 @@ module hmr_list_walker
   assign head_line = head_bypass ? after_line : cursor_line;
   assign head_remaining = head_bypass ? after_remaining : cursor_remaining;
   assign head_lines = head_bypass ? after_lines : cursor_lines;
+
+  // select the stored end by one-hot context
+  // The select is made here from flops and registered with the step, so that the compare
+  // behind the LIST macro output starts from a flop and not from a context mux.
+  always_comb begin
+    cursor_end = 64'd0;
+    cursor_end_valid = 1'b0;
+    for (int c = 0; c < N_CONTEXTS; c++) begin
+      if (head_select[c]) begin
+        cursor_end = cursor_end | stored_end_q[c];
+        cursor_end_valid = cursor_end_valid | stored_end_valid_q[c];
+      end
+    end
+  end
+
+  assign head_end = head_bypass ? after_end : cursor_end;
+  assign head_end_valid = head_bypass ? after_end_valid : cursor_end_valid;
 
   // request the LIST line
   assign fresh_open = !b_valid_q || b_final;
@@ -912,7 +945,8 @@ module hmr_list_walker
       a_entry_q <= '0;
       a_payload_base_q <= '0;
       a_run_q <= 1'b0;
-      a_carried_q <= 1'b0;
+      a_end_q <= '0;
+      a_end_valid_q <= 1'b0;
     end else begin
       a_valid_q <= continue_issue || fresh_issue;
 
@@ -928,7 +962,8 @@ module hmr_list_walker
         a_steps_q <= any_hit ? 8'd1 : b_steps_q + 8'd1;
         a_write_q <= b_write_q && !(b_context_known && cursor_reset[b_context_q]);
         a_run_q <= b_run_q || any_hit;
-        a_carried_q <= !b_list_end_q;
+        a_end_q <= b_end_q;
+        a_end_valid_q <= b_end_valid_q && !b_list_end_q;
       end else begin
         a_walk_q <= head_walk;
         a_line_q <= head_line;
@@ -938,7 +973,8 @@ module hmr_list_walker
         a_steps_q <= 8'd0;
         a_write_q <= !(head_context_known && cursor_reset[head_context]);
         a_run_q <= 1'b0;
-        a_carried_q <= 1'b0;
+        a_end_q <= head_end;
+        a_end_valid_q <= head_end_valid;
       end
       if (b_continue) begin
         a_context_q <= b_context_q;
@@ -1076,7 +1112,7 @@ module hmr_list_walker
     end
   end
 
-  // cursor updates, a register write of the context wins
+  // cursor and stored end updates, a register write of the context wins
   // The reset pulse comes one cycle after the register write, so the head and the
   // entry count it loads are already the new ones.
   always_ff @(posedge core_clk) begin
@@ -1084,16 +1120,21 @@ module hmr_list_walker
       cursor_line_q <= '0;
       cursor_remaining_q <= '0;
       cursor_lines_q <= '0;
+      stored_end_q <= '0;
+      stored_end_valid_q <= '0;
     end else begin
       for (int c = 0; c < N_CONTEXTS; c++) begin
         if (cursor_reset[c]) begin
           cursor_line_q[c] <= list_head[c];
           cursor_remaining_q[c] <= entry_count[c];
           cursor_lines_q[c] <= 8'd0;
+          stored_end_valid_q[c] <= 1'b0;
         end else if (b_writes_cursor && b_context_q == CONTEXT_BITS'(c)) begin
           cursor_line_q[c] <= after_line;
           cursor_remaining_q[c] <= after_remaining;
           cursor_lines_q[c] <= after_lines;
+          stored_end_q[c] <= after_end;
+          stored_end_valid_q[c] <= after_end_valid;
         end
       end
     end
