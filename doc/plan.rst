@@ -833,6 +833,12 @@ requires the pipeline model with the stall as first stated to fail.
      - 17,365
      - 74,340
      - 0 s, error found
+   * - Walk (release 2.0)
+     - Two contexts, a LIST bank of three lines of two SGL slots, at most three data
+       entries, host lines of two bytes, reads of one to four bytes
+     - 631,933
+     - 6,218,041
+     - 69 s
 
 One run of ``model/run`` took 2 min 51 s and printed these lines among its progress
 messages (tabs shown as one space)::
@@ -906,3 +912,57 @@ In the model the fix lets a beat move on into a free skid entry while the stages
 and holds the stall while a skid entry is full. In the RTL it is the builder queue with two
 skid entries, S set while the queue holds two or three beats, F one cycle later, and a TX
 register that follows the handshake alone.
+
+Walk model
+~~~~~~~~~~
+
+The walk model (``model/walk.m``) follows the list walker cycle by cycle through walk issue
+and walk resolve, with each context's cursor and stored end, the walk's own end register in
+the issue stage, the cursor and end forwarded from walk resolve, register writes and a hold
+of walk resolve that stands for every stall behind bank issue. Reads of two contexts arrive
+in any order at any edge. Each read's payload lines, its completion and its failing chunk are
+checked against a reference that is built from the payload mapping alone, and the cursor
+and stored end after each read against the rules of the Lufira-HMR interface (Stored end).
+A liveness property checks that the stages always drain, and six cover statements show that
+the collisions of the stored end are reached: a move-on with a share, a forwarded cursor, a
+failed read and a register write.
+
+``make model`` also seeds five faults into copies of the model and requires each to fail:
+the first step's end taken from the stored-end flops instead of the forwarded end (G3), the
+end kept on a hit of the cursor's own line (G2), the end taken from the resolve registers on
+a first step (E4), the end cleared by a failed walk (G1) and the end set by the wrap (G5).
+The run on commit 6b8a0ac's walk model printed, among its progress messages::
+
+   model: walk: 631933 states, 6218041 rules fired in 69s.
+   model: walk: PASS in 69 s
+   model: walk_end_from_flops: found walk and mapping disagree on the payload line
+   model: walk_end_kept_on_hit: found walk and statement disagree on the stored end's valid bit
+   model: walk_end_from_resolve: found walk and mapping disagree on the payload line
+   model: walk_end_cleared_on_miss: found walk and statement disagree on the stored end's valid bit
+   model: walk_end_set_on_wrap: found walk and statement disagree on the stored end's valid bit
+   model: all checks passed
+
+Release 1.1's rule as first stated still fails at this size (``walk_stated``).
+
+With the G3 fault, context A's read crosses into list line 1 and leaves its cursor there
+with no end stored. Context B's read then moves B on to line 1 with its end stored, and at
+the edge at which A's next read resolves, B's next read issues with the forwarded cursor. It
+takes its end from the stored-end flops, which that same edge writes, misses the share and
+gets the next payload line. This is the review's A, B, A case, and the bench's case
+``g3_aba`` holds it.
+
+The model is small. Two of the 12 contexts share one list. Two contexts overlap in the
+stages only on lists of at most two entries in two lines with reads of at most two bytes,
+and larger lists are walked by one context at a time. The step limit is 3 and the crossing
+limit 2, in place of 256 and 255. Register writes only reset the cursor and the end. Reset
+in mid-traffic, PRP lists, the address wrap, payload aliasing, latency and timing are left
+out, and a LIST rewrite is allowed only with no read in flight and with a register write of
+every context after it (G6). A three-line list with overlapping reads took 354 s and
+9.4 million states, so it is not part of ``make model``.
+
+These points had to be decided while writing the walk model, where the plan was silent:
+a zero-length last data entry counts as the line's last entry; a run cut by the crossing
+limit leaves the cursor and the end as they were; a search or crossing step carries the end
+of the last data entry of the line just read, or its own end on through a line without data
+entries, and the wrap clears it; a register write acts at the edge before its pulse, so reads
+of that context in flight write nothing.

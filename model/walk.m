@@ -1,23 +1,42 @@
 -- Lufira-HMR list walk model
 
--- One context walks SGL lists of up to three LIST lines of two slots and three data entries, with
--- host lines of four bytes and reads of up to six bytes. A list may chain or fall through back to
--- a line it has passed, which then holds further entries. PRP lists, address wrap, payload
--- aliasing, the LIST window's address bits and walk timing are left out.
+-- SGL lists of up to three LIST lines of two slots and three data entries, host lines of two
+-- bytes, data blocks of up to two bytes and reads of up to four. Reads pass walk issue and
+-- walk resolve cycle by cycle. On lists of up to two entries in up to two lines, reads of two
+-- contexts of up to two bytes overlap, with stalls of walk resolve and register writes in
+-- flight; on larger lists, reads of one context walk alone. Both contexts use one LIST_HEAD,
+-- ENTRY_COUNT and PAYLOAD_BASE. A LIST rewrite is made only with no read in flight and is
+-- followed by a register write of every context. PRP lists, address wrap, payload aliasing,
+-- the LIST window's address bits, the read queue and the stages behind bank issue are left
+-- out.
 
 const
-  LINE_BYTES: 4;       -- host line, standing for 64 bytes
+  LINE_BYTES: 2;       -- host line, standing for 64 bytes
   LIST_LINES: 3;       -- LIST bank lines, standing for 256
   SLOTS: 2;            -- SGL slots of a LIST line
   STEP_LIMIT: 3;       -- walk steps, standing for 256, as many as the bank has lines
   CROSSING_LIMIT: STEP_LIMIT - 1;    -- crossing steps of a run, standing for 255
   ENTRIES: 3;          -- data entries of a list at most
-  ADDRESSES: 24;       -- host bytes 0 to ADDRESSES - 1
-  LENGTH_MAX: 6;
-  COUNT_MAX: 6;        -- byte count of a read
-  PAYLOAD_LINES: 32;
+  ADDRESSES: 10;       -- host bytes 0 to ADDRESSES - 1
+  LENGTH_MAX: 2;       -- every remainder modulo the host line, and a block on two lines
+  COUNT_MAX: 4;        -- byte count of a read
+  PAYLOAD_LINES: 16;   -- payload lines are counted modulo this, as the bank's 256
+  CONTEXTS: 2;
+  OVERLAP_ENTRIES: 2;  -- reads overlap on lists of at most this many entries
+  OVERLAP_VISITS: 2;   -- and of at most this many lines in list order
+  OVERLAP_COUNT: 2;    -- with byte counts up to this
+  CYCLES_MAX: 2 * (STEP_LIMIT + CROSSING_LIMIT) + 1;    -- cycles of a walk alone
   VISITS: LIST_LINES * ENTRIES;    -- lines of a list in list order, one for each line and E
   FIXED: true;         -- false: the crossing limits and cursor rule as first stated
+
+  -- seeded faults of the stored end
+  NO_FAULT: 0;
+  END_FROM_FLOPS: 1;       -- a forwarded cursor comes with the stored-end flops (G3)
+  END_KEPT_ON_HIT: 2;      -- a hit on the cursor's own line keeps the stored end (G2)
+  END_FROM_RESOLVE: 3;     -- a first step takes the end held in walk resolve (E4)
+  END_CLEARED_ON_MISS: 4;  -- a walk without a hit clears the stored end (G1)
+  END_SET_ON_WRAP: 5;      -- the wrap to the head sets the stored end (G5)
+  FAULT: NO_FAULT;
 
 type
   Line: 0..LIST_LINES-1;
@@ -30,6 +49,8 @@ type
   Chunk: 0..ADDRESSES / LINE_BYTES;
   Kind: enum {DATA_BLOCK, SEGMENT, OTHER};
   VisitIndex: 0..VISITS-1;
+  ContextId: 0..CONTEXTS-1;
+  Choice: 0..CONTEXTS; -- context of a new read, CONTEXTS for none
 
   -- Slot of a LIST line. A segment's address is a host address in the LIST window.
   Descriptor: record
@@ -59,6 +80,18 @@ type
     payload: Payload;
   end;
 
+  -- end a + n of a data entry, with its valid bit
+  Ending: record
+    valid: boolean;
+    value: Address;
+  end;
+
+  -- cursor and stored end of a context
+  ContextState: record
+    cursor: Cursor;
+    stored: Ending;
+  end;
+
   -- Data entries of one LIST line as a walk step reads them
   Step: record
     count: 0..SLOTS;
@@ -78,11 +111,58 @@ type
     payload: Payload;          -- payload line of the first byte, when data leaves
   end;
 
+  -- A read's first byte and count are chosen when its first step resolves, since walk issue
+  -- uses only its context.
+  Read: record
+    context: ContextId;
+    first: Address;
+    count: Count;
+  end;
+
+  -- walk issue stage: one step of a walk
+  Walk: record
+    read: Read;
+    write: boolean;            -- the walk may write the cursor, false after a register write
+    at: Cursor;
+    start: Line;
+    steps: 1..STEP_LIMIT;      -- search steps so far, this one included
+    ending: Ending;            -- the walk's own end register
+    run: boolean;              -- past the hit, crossing into further lines
+    crossings: 0..CROSSING_LIMIT;
+    payload: Payload;          -- payload line of the first byte, once hit
+    run_end: Address;
+  end;
+
+  -- walk resolve stage: the step and the LIST line it read
+  Resolved: record
+    walk: Walk;
+    step: Step;
+    carried: Ending;           -- end carried on to the next line
+    final: boolean;            -- the read leaves after this step
+  end;
+
+  -- issue-cycle work on a resolved step
+  Decision: record
+    final: boolean;
+    next: Walk;                -- next step when not final
+    outcome: Outcome;
+    found: boolean;            -- the walk writes the cursor
+    own_line: boolean;         -- hit on the cursor's own line, and no move-on
+    after: ContextState;
+  end;
+
 var
   -- LIST bank and context registers, LIST_HEAD 0 and PAYLOAD_BASE 0
   bank: array [Line] of array [Slot] of Descriptor;
   entry_count: Number;
-  cursor: Cursor;
+  context: array [ContextId] of ContextState;
+
+  -- walk pipeline
+  issue_valid: boolean;
+  issue: Walk;
+  resolve_valid: boolean;
+  resolved: Resolved;
+  resolve_end: Ending;         -- end left in the resolve registers, END_FROM_RESOLVE only
 
   -- the list in list order, written while it is built
   entry: array [0..ENTRIES-1] of Entry;          -- undefined past the last entry reached
@@ -136,6 +216,11 @@ begin
   return x >= entry[e].address & x < entry[e].address + entry[e].length;
 end;
 
+function entry_end(e: Number): Address;
+begin
+  return entry[e].address + entry[e].length;
+end;
+
 -- visit of a cursor, VISITS when the cursor is not a list position
 function visit_of(at: Cursor): 0..VISITS;
 var found: 0..VISITS;
@@ -147,8 +232,20 @@ begin
   return found;
 end;
 
--- first entry that holds the first byte from the cursor on, its run and the cursor after it
-procedure resolve(first: Address; count: Count; var outcome: Outcome; var after: Cursor);
+-- cursor and stored end after a register write or reset
+procedure clear_context(var state: ContextState);
+begin
+  state.cursor.line := 0;
+  state.cursor.entries := 0;
+  state.cursor.payload := 0;
+  state.stored.valid := false;
+  undefine state.stored.value;
+end;
+
+-- first entry that holds the first byte from the cursor on, its run, and the cursor and
+-- stored end after it
+procedure resolve(c: ContextId; first: Address; count: Count; var outcome: Outcome;
+                  var after: ContextState);
 var
   v: 0..VISITS;
   steps: 0..STEP_LIMIT;
@@ -162,10 +259,11 @@ var
   low: Address;
   high: Address;
   line_last: Number;
+  moved: boolean;
 begin
   undefine outcome;
-  after := cursor;
-  v := visit_of(cursor);
+  after := context[c];
+  v := visit_of(context[c].cursor);
   if v = VISITS then error "cursor is not a list position" endif;
 
   -- search the lines from the cursor on, up to the start line or the step limit
@@ -179,7 +277,7 @@ begin
         if entry[e].visit = v & holds(e, first) then hit := e; endif;
       endif;
     endfor;
-    if hit < ENTRIES | steps = STEP_LIMIT | visit[visit[v].next].line = cursor.line then
+    if hit < ENTRIES | steps = STEP_LIMIT | visit[visit[v].next].line = context[c].cursor.line then
       searching := false;
     else
       v := visit[v].next;
@@ -195,7 +293,7 @@ begin
   last := hit;
   limited := false;
   running := true;
-  while running & first + count > entry[last].address + entry[last].length do
+  while running & first + count > entry_end(last) do
     if last + 1 = entry_count then
       running := false;
     elsif !listed(last + 1) then
@@ -210,7 +308,7 @@ begin
       running := false;
     endif;
   endwhile;
-  run_end := entry[last].address + entry[last].length;
+  run_end := entry_end(last);
   outcome.completed := first + count <= run_end;
   if !outcome.completed then
     outcome.failing_chunk := run_end / LINE_BYTES - first / LINE_BYTES;
@@ -225,7 +323,7 @@ begin
     if j >= hit & j <= last & entry[j].length > 0 then
       low := entry[j].address;
       if low < first then low := first; endif;
-      high := entry[j].address + entry[j].length;
+      high := entry_end(j);
       if high > first + count then high := first + count; endif;
       if low < high then
         if entry[j].payload + low / LINE_BYTES - entry[j].address / LINE_BYTES
@@ -238,7 +336,7 @@ begin
     endif;
   endfor;
 
-  -- cursor unchanged after a run that the crossing limit ends
+  -- cursor and stored end unchanged after a run that the crossing limit ends
   if limited then return; endif;
 
   -- Otherwise the last line read holds the entry that completed the read, the list's last
@@ -249,31 +347,40 @@ begin
     v := entry[last + 1].visit;
   endif;
 
-  -- move on when the read ends with the line's last entry on a host line boundary
+  -- move on when the read ends with the line's last entry
   line_last := last;
   for e := 0 to ENTRIES - 1 do
     if listed(e) then
       if entry[e].visit = v then line_last := e; endif;
     endif;
   endfor;
-  if first + count = entry[line_last].address + entry[line_last].length
-     & (first + count) % LINE_BYTES = 0 then
-    v := visit[v].next;
-  endif;
-  after.line := visit[v].line;
-  after.entries := visit[v].entries;
-  if listed(after.entries) then
-    after.payload := entry[after.entries].payload;
+  moved := first + count = entry_end(line_last);
+  if moved then v := visit[v].next; endif;
+  after.cursor.line := visit[v].line;
+  after.cursor.entries := visit[v].entries;
+
+  -- stored end set by a move-on, without the wrap, past an end inside a host line
+  if moved & line_last + 1 < entry_count & entry_end(line_last) % LINE_BYTES != 0 then
+    after.stored.valid := true;
+    after.stored.value := entry_end(line_last);
+    after.cursor.payload := entry[line_last].payload + lines(entry[line_last].address,
+                                                             entry[line_last].length);
   else
-    undefine after.payload;
+    after.stored.valid := false;
+    undefine after.stored.value;
+    if listed(after.cursor.entries) then
+      after.cursor.payload := entry[after.cursor.entries].payload;
+    else
+      undefine after.cursor.payload;
+    endif;
   endif;
 end;
 
 -- Walk, step by step
 
 -- read one LIST line: its data entries and their P
-procedure read_line(line: Line; entries: Number; payload: Payload; carried: boolean;
-                    carried_end: Address; var step: Step);
+procedure read_line(line: Line; entries: Number; payload: Payload; carried: Ending;
+                    var step: Step);
 var
   chain_seen: boolean;
   kind: Kind;
@@ -300,11 +407,15 @@ begin
 
         -- P of the entry, less the line it shares with the entry before
         if n = 0 then
-          if carried & address = carried_end & address % LINE_BYTES != 0 then p := p - 1; endif;
+          if carried.valid then
+            if address = carried.value & address % LINE_BYTES != 0 then
+              p := (p + PAYLOAD_LINES - 1) % PAYLOAD_LINES;
+            endif;
+          endif;
         else
-          p := p + lines(step.address[n - 1], step.length[n - 1]);
+          p := (p + lines(step.address[n - 1], step.length[n - 1])) % PAYLOAD_LINES;
           if address = step.address[n - 1] + step.length[n - 1] & address % LINE_BYTES != 0 then
-            p := p - 1;
+            p := (p + PAYLOAD_LINES - 1) % PAYLOAD_LINES;
           endif;
         endif;
         step.address[n] := address;
@@ -318,7 +429,7 @@ begin
 
   if n > 0 then
     step.first_payload := step.payload[0];
-    step.after_payload := p + lines(step.address[n - 1], step.length[n - 1]);
+    step.after_payload := (p + lines(step.address[n - 1], step.length[n - 1])) % PAYLOAD_LINES;
   else
     step.first_payload := p;
     step.after_payload := p;
@@ -326,19 +437,15 @@ begin
 end;
 
 -- next line after a step: wrap to the head, segment or the line after
-procedure next_line(var at: Cursor; var carried: boolean; var carried_end: Address; step: Step);
+procedure next_line(var at: Cursor; var carried: Ending; step: Step);
 begin
   if at.entries + step.count >= entry_count then
     at.line := 0;
     at.entries := 0;
     at.payload := 0;
-    carried := false;
-    undefine carried_end;
+    carried.valid := false;
+    undefine carried.value;
     return;
-  endif;
-  if step.count > 0 then
-    carried := true;
-    carried_end := step.address[step.count - 1] + step.length[step.count - 1];
   endif;
   at.entries := at.entries + step.count;
   at.payload := step.after_payload;
@@ -349,111 +456,118 @@ begin
   endif;
 end;
 
-procedure walk(first: Address; count: Count; var outcome: Outcome);
+-- priority over the hits, the run, the next step and the cursor after the read
+procedure decide(b: Resolved; var d: Decision);
 var
-  at: Cursor;
+  w: Walk;
   next: Cursor;
-  start: Line;
-  steps: 0..STEP_LIMIT;
-  crossings: 0..CROSSING_LIMIT;
-  ends: boolean;
-  limited: boolean;
-  carried: boolean;
-  carried_end: Address;
-  step: Step;
-  searching: boolean;
+  carried: Ending;
   hit: 0..SLOTS;
   k: 0..SLOTS;
   running: boolean;
-  run_end: Address;
+  crossing: boolean;
+  ends: boolean;
+  limited: boolean;
+  own_line: boolean;
+  wraps: boolean;
   last: 0..SLOTS;
 begin
-  undefine outcome;
-  at := cursor;
-  start := at.line;
-  steps := 0;
-  carried := false;
-  undefine carried_end;
-  searching := true;
+  undefine d;
+  w := b.walk;
+  d.final := true;
+  d.found := false;
+  d.own_line := false;
+  limited := false;
+  own_line := false;
+  carried := b.carried;
 
-  while searching do
-    -- read the line at the cursor of this step
-    if steps = STEP_LIMIT then error "walk went past its step limit" endif;
-    steps := steps + 1;
-    read_line(at.line, at.entries, at.payload, carried, carried_end, step);
-    at.payload := step.first_payload;
-
+  if !w.run then
     -- compare the first byte with every data entry
     hit := SLOTS;
     for s: Slot do
-      if hit = SLOTS & s < step.count then
-        if first >= step.address[s] & first - step.address[s] < step.length[s] then
+      if hit = SLOTS & s < b.step.count then
+        if w.read.first >= b.step.address[s]
+           & w.read.first - b.step.address[s] < b.step.length[s] then
           hit := s;
         endif;
       endif;
     endfor;
 
+    -- no hit: take the next line, or end at the start line or the step limit
     if hit = SLOTS then
-      -- no hit: take the next line, or end at the start line or the step limit
-      next := at;
-      next_line(next, carried, carried_end, step);
-      if steps = STEP_LIMIT | next.line = start then
-        outcome.completed := false;
-        outcome.failing_chunk := 0;
+      next := w.at;
+      next_line(next, carried, b.step);
+      if w.steps = STEP_LIMIT | next.line = w.start then
+        d.outcome.completed := false;
+        d.outcome.failing_chunk := 0;
         return;
       endif;
-      at := next;
-    else
-      searching := false;
+      d.final := false;
+      d.next := w;
+      d.next.at := next;
+      d.next.steps := w.steps + 1;
+      d.next.ending := carried;
+      return;
     endif;
-  endwhile;
 
-  -- hit: payload line of the first byte
-  outcome.payload := step.payload[hit] + first / LINE_BYTES - step.address[hit] / LINE_BYTES;
-  run_end := step.address[hit] + step.length[hit];
-  crossings := 0;
-  limited := false;
-  k := hit + 1;
+    -- hit: payload line of the first byte
+    w.payload := (b.step.payload[hit] + w.read.first / LINE_BYTES
+                  - b.step.address[hit] / LINE_BYTES) % PAYLOAD_LINES;
+    w.run_end := b.step.address[hit] + b.step.length[hit];
+    w.crossings := 0;
+    own_line := w.steps = 1;
+    k := hit + 1;
+  else
+    k := 0;
+  endif;
+
+  -- run through the continuing entries of the line
   running := true;
-
-  -- run through continuing entries, crossing into further lines
-  while running & first + count > run_end do
-    if k < step.count then
-      if step.address[k] = run_end then
-        run_end := step.address[k] + step.length[k];
+  crossing := false;
+  while running & w.read.first + w.read.count > w.run_end do
+    if k < b.step.count then
+      if b.step.address[k] = w.run_end then
+        w.run_end := b.step.address[k] + b.step.length[k];
         k := k + 1;
       else
         running := false;
       endif;
-    elsif at.entries + step.count >= entry_count then
+    elsif w.at.entries + b.step.count >= entry_count then
       running := false;
     else
-      next := at;
-      next_line(next, carried, carried_end, step);
-      -- As first stated, a crossing also ended the run at the start line and at the walk's last
-      -- step, so the result of a read depended on the cursor.
-      if FIXED then
-        ends := crossings = CROSSING_LIMIT;
-      else
-        ends := next.line = start | steps + crossings + 1 = STEP_LIMIT;
-      endif;
-      if ends then
-        limited := true;
-        running := false;
-      else
-        crossings := crossings + 1;
-        at := next;
-        read_line(at.line, at.entries, at.payload, carried, carried_end, step);
-        at.payload := step.first_payload;
-        k := 0;
-      endif;
+      crossing := true;
+      running := false;
     endif;
   endwhile;
 
-  outcome.completed := first + count <= run_end;
-  if !outcome.completed then
-    outcome.failing_chunk := run_end / LINE_BYTES - first / LINE_BYTES;
-    if outcome.failing_chunk = 0 then undefine outcome.payload; endif;
+  -- cross into the next line
+  if crossing then
+    next := w.at;
+    next_line(next, carried, b.step);
+    -- As first stated, a crossing also ended the run at the start line and at the walk's last
+    -- step, so the result of a read depended on the cursor.
+    if FIXED then
+      ends := w.crossings = CROSSING_LIMIT;
+    else
+      ends := next.line = w.start | w.steps + w.crossings + 1 = STEP_LIMIT;
+    endif;
+    if !ends then
+      d.final := false;
+      d.next := w;
+      d.next.run := true;
+      d.next.crossings := w.crossings + 1;
+      d.next.at := next;
+      d.next.ending := carried;
+      return;
+    endif;
+    limited := true;
+  endif;
+
+  d.outcome.completed := w.read.first + w.read.count <= w.run_end;
+  d.outcome.payload := w.payload;
+  if !d.outcome.completed then
+    d.outcome.failing_chunk := w.run_end / LINE_BYTES - w.read.first / LINE_BYTES;
+    if d.outcome.failing_chunk = 0 then undefine d.outcome.payload; endif;
   endif;
 
   -- A run that the limit ends can stop at a line without data entries, whose P misses a share
@@ -461,16 +575,250 @@ begin
   -- moved to the last line read after every run.
   if FIXED & limited then return; endif;
 
-  -- leave the cursor at the last line read
-  cursor := at;
+  -- leave the cursor at the last line read, which clears the stored end
+  d.found := true;
+  d.after.cursor := w.at;
+  d.after.stored.valid := false;
+  undefine d.after.stored.value;
 
-  -- move on past a line whose last entry ends with the read on a boundary
-  if step.count > 0 then
-    last := step.count - 1;
-    if first + count = step.address[last] + step.length[last]
-       & (first + count) % LINE_BYTES = 0 then
-      next_line(cursor, carried, carried_end, step);
+  -- move on past a line whose last entry ends with the read
+  if b.step.count > 0 then
+    last := b.step.count - 1;
+    if w.read.first + w.read.count = b.step.address[last] + b.step.length[last] then
+      own_line := false;
+      wraps := w.at.entries + b.step.count >= entry_count;
+      next_line(d.after.cursor, carried, b.step);
+      if carried.valid then
+        if carried.value % LINE_BYTES != 0 then d.after.stored := carried; endif;
+      endif;
+      if FAULT = END_SET_ON_WRAP & wraps
+         & (b.step.address[last] + b.step.length[last]) % LINE_BYTES != 0 then
+        d.after.stored.valid := true;
+        d.after.stored.value := b.step.address[last] + b.step.length[last];
+      endif;
     endif;
+  endif;
+
+  d.own_line := own_line;
+  if FAULT = END_KEPT_ON_HIT & own_line then
+    d.after.stored := context[w.read.context].stored;
+  endif;
+end;
+
+-- check a read that leaves against the direct statement
+procedure check_read(b: Resolved; d: Decision);
+var
+  direct: Outcome;
+  after: ContextState;
+  mine: ContextState;
+begin
+  resolve(b.walk.read.context, b.walk.read.first, b.walk.read.count, direct, after);
+
+  if d.outcome.completed != direct.completed then
+    error "walk and mapping disagree on completion"
+  endif;
+  if !direct.completed & d.outcome.failing_chunk != direct.failing_chunk then
+    error "walk and mapping disagree on the failing chunk"
+  endif;
+  if !isundefined(direct.payload) & d.outcome.payload != direct.payload then
+    error "walk and mapping disagree on the payload line"
+  endif;
+
+  -- The cursor as first stated differs on purpose, and its fault shows in the invariants.
+  if !FIXED then return; endif;
+  if d.found then
+    mine := d.after;
+  else
+    mine := context[b.walk.read.context];
+    if FAULT = END_CLEARED_ON_MISS then
+      mine.stored.valid := false;
+      undefine mine.stored.value;
+    endif;
+  endif;
+  if mine.cursor.line != after.cursor.line | mine.cursor.entries != after.cursor.entries then
+    error "walk and statement disagree on the cursor line"
+  endif;
+  if !isundefined(after.cursor.payload) then
+    if mine.cursor.payload != after.cursor.payload then
+      error "walk and statement disagree on the cursor P"
+    endif;
+  endif;
+  if mine.stored.valid != after.stored.valid then
+    error "walk and statement disagree on the stored end's valid bit"
+  endif;
+  if after.stored.valid then
+    if mine.stored.value != after.stored.value then
+      error "walk and statement disagree on the stored end"
+    endif;
+  endif;
+end;
+
+-- walk resolve stage: read the LIST line of the step in walk issue
+procedure load_resolve(w: Walk; first: Address; count: Count);
+var d: Decision;
+begin
+  undefine resolved;
+  resolved.walk := w;
+  if w.steps = 1 & !w.run then
+    resolved.walk.read.first := first;
+    resolved.walk.read.count := count;
+  endif;
+  read_line(w.at.line, w.at.entries, w.at.payload, w.ending, resolved.step);
+  resolved.walk.at.payload := resolved.step.first_payload;
+  undefine resolved.walk.ending;
+
+  -- end carried on: the line's last data entry, or the end the step came with
+  if resolved.step.count > 0 then
+    resolved.carried.valid := true;
+    resolved.carried.value := resolved.step.address[resolved.step.count - 1]
+                              + resolved.step.length[resolved.step.count - 1];
+  else
+    resolved.carried := w.ending;
+  endif;
+
+  decide(resolved, d);
+  resolved.final := d.final;
+  resolve_valid := true;
+  cover "stored end carried past a line without data entries"
+    w.steps = 1 & w.ending.valid & resolved.step.count = 0;
+
+  if FAULT = END_FROM_RESOLVE & resolved.carried.valid then
+    resolve_end := resolved.carried;
+  endif;
+end;
+
+-- a first step leaves walk issue for walk resolve at the next edge
+function first_step_resolves(stall: boolean): boolean;
+begin
+  if !issue_valid | stall then return false; endif;
+  if issue.steps != 1 | issue.run then return false; endif;
+  return !resolve_valid | resolved.final;
+end;
+
+-- a new read of context c may issue: the resolved step leaves and no read of c is in walk issue
+function may_issue(c: ContextId): boolean;
+begin
+  if resolve_valid then
+    if !resolved.final then return false; endif;
+  endif;
+  if issue_valid then
+    if issue.read.context = c then return false; endif;
+  endif;
+  return true;
+end;
+
+-- One clock cycle of the walker. A step that the resolved step holds back, or that a
+-- further step takes the LIST port from, is dropped and its read issued again later.
+procedure cycle(stall: boolean; fresh: Choice; first: Address; count: Count);
+var
+  d: Decision;
+  leaving: boolean;
+  continuing: boolean;
+  holding: boolean;
+  bypass: boolean;
+  started: Walk;
+  c: ContextId;
+begin
+  -- decide the resolved step
+  leaving := false;
+  continuing := false;
+  holding := false;
+  if resolve_valid then
+    decide(resolved, d);
+    if stall then
+      holding := true;
+    elsif d.final then
+      leaving := true;
+    else
+      continuing := true;
+    endif;
+  endif;
+
+  -- first step: the cursor and end from the flops, or forwarded from walk resolve
+  if fresh < CONTEXTS then
+    if !may_issue(fresh) | stall then error "a read issued that must wait" endif;
+    c := fresh;
+    bypass := false;
+    if leaving & d.found & resolved.walk.write then
+      bypass := resolved.walk.read.context = c;
+    endif;
+    undefine started;
+    started.read.context := c;
+    started.write := true;
+    if bypass then
+      started.at := d.after.cursor;
+      started.ending := d.after.stored;
+      if FAULT = END_FROM_FLOPS then started.ending := context[c].stored; endif;
+    else
+      started.at := context[c].cursor;
+      started.ending := context[c].stored;
+    endif;
+    if FAULT = END_FROM_RESOLVE & started.ending.valid then
+      started.ending.value := resolve_end.value;
+    endif;
+    started.start := started.at.line;
+    started.steps := 1;
+    started.run := false;
+    cover "cursor and stored end forwarded behind a read of the other context"
+      bypass & started.ending.valid & issue_valid;
+  endif;
+
+  -- cursor and stored end of the read that leaves
+  if leaving then
+    c := resolved.walk.read.context;
+    if resolved.walk.write then
+      cover "failed read keeps a stored end" !d.found & context[c].stored.valid;
+      cover "hit on the cursor's own line clears a stored end"
+        d.own_line & context[c].stored.valid;
+      check_read(resolved, d);
+      if d.found then
+        context[c] := d.after;
+      elsif FAULT = END_CLEARED_ON_MISS then
+        context[c].stored.valid := false;
+        undefine context[c].stored.value;
+      endif;
+    endif;
+  endif;
+
+  -- stages at the edge
+  if holding then
+    cover "first step dropped behind a held step" issue_valid;
+    issue_valid := false;
+    undefine issue;
+  elsif continuing then
+    issue := d.next;
+    issue_valid := true;
+    resolve_valid := false;
+    undefine resolved;
+  else
+    if issue_valid then
+      load_resolve(issue, first, count);
+    else
+      resolve_valid := false;
+      undefine resolved;
+    endif;
+    if fresh < CONTEXTS then
+      issue := started;
+      issue_valid := true;
+    else
+      issue_valid := false;
+      undefine issue;
+    endif;
+  endif;
+end;
+
+-- A register write sets the cursor to the head and clears the stored end. Reads of the
+-- context in flight then have undefined results and write no cursor.
+procedure register_write(c: ContextId);
+begin
+  cover "register write meets a forwarded stored end"
+    issue_valid & issue.read.context = c & issue.steps = 1 & issue.ending.valid;
+  clear_context(context[c]);
+  if issue_valid then
+    if issue.read.context = c then issue.write := false; endif;
+  endif;
+  if resolve_valid then
+    if resolved.walk.read.context = c then resolved.walk.write := false; endif;
   endif;
 end;
 
@@ -607,12 +955,6 @@ begin
   undefine chain_line;
 end;
 
--- lengths of data blocks, every remainder modulo the host line once
-function offered_length(length: Length): boolean;
-begin
-  return length = 0 | length = 1 | length = 3 | length = 4 | length = 6;
-end;
-
 procedure place_data(address: Address; length: Length; last: boolean);
 begin
   bank[build_line][build_slot].kind := DATA_BLOCK;
@@ -634,6 +976,7 @@ begin
   bank[build_line][build_slot].length := ADDRESSES;
 end;
 
+-- pipeline empty, both cursors at the head
 procedure start_list();
 begin
   undefine bank;
@@ -642,9 +985,16 @@ begin
   entry_count := 0;
   list_end := 0;
   for x := 0 to ADDRESSES - 1 do offered[x] := false; endfor;
-  cursor.line := 0;
-  cursor.entries := 0;
-  cursor.payload := 0;
+  for c: ContextId do clear_context(context[c]); endfor;
+  issue_valid := false;
+  undefine issue;
+  resolve_valid := false;
+  undefine resolved;
+  undefine resolve_end;
+  if FAULT = END_FROM_RESOLVE then
+    resolve_end.valid := false;
+    resolve_end.value := 0;
+  endif;
   built := false;
   build_line := 0;
   build_slot := 0;
@@ -663,9 +1013,10 @@ startstate "reset"
   start_list();
 endstartstate;
 
--- set up a new list, which also sets the cursor to the head
+-- A new list is set up with no read in flight and a register write to every context, which
+-- also sets the cursors to the head.
 rule "new list"
-  built
+  built & !issue_valid & !resolve_valid
 ==>
 begin
   start_list();
@@ -685,8 +1036,7 @@ endrule;
 
 ruleset offset: 0..LINE_BYTES-1; length: Length; last: boolean do
   rule "first data block"
-    !built & !looping & !chained & !ended & placed = 0 & offered_length(length)
-    & offset + length <= ADDRESSES
+    !built & !looping & !chained & !ended & placed = 0 & offset + length <= ADDRESSES
   ==>
   begin
     place_data(offset, length, last);
@@ -697,12 +1047,25 @@ endruleset;
 -- gap 0 continues the entry before, 1 leaves a byte out, -1 overlaps a byte
 ruleset gap: -1..1; length: Length; last: boolean do
   rule "next data block"
-    !built & !looping & !chained & !ended & placed > 0 & offered_length(length)
+    !built & !looping & !chained & !ended & placed > 0
     & last_end + gap >= 0 & last_end + gap + length <= ADDRESSES
     & (last | placed + 1 < ENTRIES)
   ==>
   begin
     place_data(last_end + gap, length, last);
+    close_slot();
+  endrule;
+endruleset;
+
+-- a last block that ends where the first one starts, so that the wrap meets an entry that
+-- continues it
+ruleset length: Length do
+  rule "last data block before the first"
+    !built & !looping & !chained & !ended & placed > 0 & length > 0
+    & entry[0].address >= length
+  ==>
+  begin
+    place_data(entry[0].address - length, length, true);
     close_slot();
   endrule;
 endruleset;
@@ -767,52 +1130,90 @@ endruleset;
 
 -- Reads and register writes
 
+-- reads of both contexts overlap in the stages
+function overlapping(): boolean;
+begin
+  return entry_count <= OVERLAP_ENTRIES & visits <= OVERLAP_VISITS;
+end;
+
+-- On a larger list, a read of context 0 issues into empty stages and walks alone.
 ruleset first: 0..ADDRESSES-1; count: Count do
-  rule "read"
-    built & first + count <= ADDRESSES & offered[first]
+  rule "read walked alone"
+    built & !overlapping() & !issue_valid & !resolve_valid
+    & offered[first] & first + count <= ADDRESSES
   ==>
-  var
-    direct: Outcome;
-    walked: Outcome;
-    after: Cursor;
+  var cycles: 0..CYCLES_MAX;
   begin
-    resolve(first, count, direct, after);
-    walk(first, count, walked);
-
-    if walked.completed != direct.completed then
-      error "walk and mapping disagree on completion"
-    endif;
-    if !direct.completed & walked.failing_chunk != direct.failing_chunk then
-      error "walk and mapping disagree on the failing chunk"
-    endif;
-    if !isundefined(direct.payload) & walked.payload != direct.payload then
-      error "walk and mapping disagree on the payload line"
-    endif;
-
-    -- The cursor as first stated differs on purpose, and its fault shows in the invariants.
-    if FIXED & (cursor.line != after.line | cursor.entries != after.entries) then
-      error "walk and statement disagree on the cursor line"
-    endif;
-    if FIXED & !isundefined(after.payload) then
-      if cursor.payload != after.payload then
-        error "walk and statement disagree on the cursor P"
-      endif;
-    endif;
+    cycle(false, 0, first, count);
+    cycle(false, CONTEXTS, first, count);
+    cycles := 2;
+    while issue_valid | resolve_valid do
+      if cycles = CYCLES_MAX then error "walk alone takes too many cycles" endif;
+      cycles := cycles + 1;
+      cycle(false, CONTEXTS, first, count);
+    endwhile;
   endrule;
 endruleset;
 
-rule "register write"
-  built
-==>
-begin
-  cursor.line := 0;
-  cursor.entries := 0;
-  cursor.payload := 0;
-endrule;
+-- A cycle in which no read's first step resolves. A new read may issue, and the resolved step
+-- may be held.
+ruleset stall: boolean; fresh: Choice do
+  rule "cycle"
+    built & overlapping() & (resolve_valid | !stall) & !first_step_resolves(stall)
+    & (fresh = CONTEXTS | (!stall & may_issue(fresh)))
+    & (issue_valid | resolve_valid | fresh < CONTEXTS)
+  ==>
+  begin
+    cycle(stall, fresh, 0, 1);
+  endrule;
+endruleset;
+
+-- a cycle in which a read's first step resolves, with the read's first byte and count
+ruleset fresh: Choice; first: 0..ADDRESSES-1; count: Count do
+  rule "cycle resolving a read"
+    built & overlapping() & first_step_resolves(false)
+    & offered[first] & first + count <= ADDRESSES & count <= OVERLAP_COUNT
+    & (fresh = CONTEXTS | may_issue(fresh))
+  ==>
+  begin
+    cycle(false, fresh, first, count);
+  endrule;
+endruleset;
+
+-- A register write acts as the cursor reset pulse of the cycle before, and reads that follow
+-- it in RX order issue from the next cycle on.
+ruleset c: ContextId do
+  rule "register write"
+    built
+  ==>
+  begin
+    register_write(c);
+  endrule;
+endruleset;
 
 -- the cursor names a line of the list, the entries before it and P of the next entry
 invariant "cursor at a list position"
-  !built | visit_of(cursor) < VISITS;
+  !built | forall c: ContextId do visit_of(context[c].cursor) < VISITS endforall;
 
 invariant "cursor P is P of the first entry at or after its line"
-  !built | !listed(cursor.entries) | cursor.payload = entry[cursor.entries].payload;
+  !built | forall c: ContextId do
+    context[c].stored.valid | !listed(context[c].cursor.entries)
+    | context[c].cursor.payload = entry[context[c].cursor.entries].payload
+  endforall;
+
+-- with a stored end, P is that of the entry before the cursor plus its lines, before any share
+invariant "stored end is the end of the entry before the cursor"
+  !built | forall c: ContextId do
+    !context[c].stored.valid
+    | (context[c].cursor.entries > 0 & listed(context[c].cursor.entries - 1)
+       & context[c].stored.value = entry_end(context[c].cursor.entries - 1)
+       & context[c].stored.value % LINE_BYTES != 0
+       & context[c].cursor.payload
+         = (entry[context[c].cursor.entries - 1].payload
+            + lines(entry[context[c].cursor.entries - 1].address,
+                    entry[context[c].cursor.entries - 1].length)) % PAYLOAD_LINES)
+  endforall;
+
+-- every read in flight can leave
+liveness "stages drain"
+  !issue_valid & !resolve_valid;
