@@ -96,3 +96,10 @@ pin-order-check-bad: $(PIN_ORDER_DEF)
 	grep '^FAIL' $(PIN_ORDER_DIR)/swapped.log; \
 	grep -q '^FAIL pin-order: ' $(PIN_ORDER_DIR)/swapped.log || { echo "pin-order-check failed without naming the order"; exit 1; }; \
 	echo "pin-order-check rejected the swapped pins, as expected"
+
+# small picture of the final layout, for the README
+FINAL_PICTURE := doc/images/release-2.0-a.png
+.PHONY: final-picture
+final-picture: $(FINAL_DIR)/6_final.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(FINAL_PICTURE) PICTURE_WIDTH=600 \
+	  openroad -no_init -exit flow/picture.tcl

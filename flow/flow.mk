@@ -60,6 +60,13 @@ $(FLOW_DIR)/3_3_placed.odb $(PLACED_DEF) $(PLACED_NETLIST) &: | $(FLOW_DIR)/3_2_
 $(PLACE_REPORT): | $(FLOW_DIR)/3_3_placed.odb flow/report_place.tcl $(FLOW_COMMON)
 	$(call run_stage,report_place)
 
+# the placed layout's worst setup paths, grouped by cause
+PLACE_PATHS := $(FLOW_DIR)/reports/3_place_worst_paths.txt
+.PHONY: place_paths
+place_paths: $(PLACE_PATHS)
+$(PLACE_PATHS): $(PLACE_REPORT) scripts/group_paths.py
+	python3 scripts/group_paths.py $(FLOW_DIR)/reports/3_place_worst_paths.rpt > $@
+
 # picture of the placed block, drawn by OpenROAD from the DEF
 $(PLACED_PICTURE): | $(PLACED_DEF) flow/picture.tcl flow/config.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ openroad -no_init -exit flow/picture.tcl

@@ -81,6 +81,12 @@ sta::with_output_to_variable paths_text {
     -fields {slew capacitance fanout} -digits 1
 }
 
+# Write the worst setup paths in nanoseconds, for scripts/group_paths.py
+set_cmd_units -time ns -capacitance fF
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 \
+  -fields {fanout cap slew input_pins} -digits 4 > $reports_dir/3_place_worst_paths.rpt
+set_cmd_units -time ps -capacitance fF
+
 # Estimate congestion by a global route
 log_step "global route for a congestion estimate"
 global_route -allow_congestion -verbose
