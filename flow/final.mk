@@ -88,8 +88,10 @@ pin-order: $(PLACED_DEF)
 # The same check must fail on a copy of the layout with two RX pins swapped.
 pin-order-check-bad: $(PIN_ORDER_DEF)
 	mkdir -p $(PIN_ORDER_DIR)
-	sed -e 's/^- rx_tdata\[0\] /- rx_tdata_first /; s/^- rx_tdata\[1\] /- rx_tdata[0] /; s/^- rx_tdata_first /- rx_tdata[1] /' \
-	  $(PIN_ORDER_DEF) > $(PIN_ORDER_DIR)/swapped.def
+	sed -e '/^PINS /,/^END PINS/ { s/^\( *\)- rx_tdata\[0\] /\1- rx_tdata_first /; s/^\( *\)- rx_tdata\[1\] /\1- rx_tdata[0] /' \
+	  -e 's/^\( *\)- rx_tdata_first /\1- rx_tdata[1] /; }' $(PIN_ORDER_DEF) > $(PIN_ORDER_DIR)/swapped.def
+	@test $$(diff $(PIN_ORDER_DEF) $(PIN_ORDER_DIR)/swapped.def | grep -c '^[<>]') -eq 4 || \
+	  { echo "the two pins were not swapped in $(PIN_ORDER_DIR)/swapped.def"; exit 1; }
 	@if ( $(call pin_order_compare,$(PIN_ORDER_DIR)/swapped.def,swapped) ) > $(PIN_ORDER_DIR)/swapped.log 2>&1; then \
 	  cat $(PIN_ORDER_DIR)/swapped.log; echo "pin-order-check passed the layout with two pins swapped"; exit 1; \
 	fi; \
