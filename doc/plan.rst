@@ -30,12 +30,15 @@ buffers and ties (runs record First synthesis and the number of contexts). Twelv
 come nearest the planned 48,000 cells (5.8% under it), so the top's default is 12, and the
 block is built at that value. Every unit is at full size, with all 18 macros.
 
-Release 2.0 keeps 12 contexts. Its planned size is release 1.1's 47,725 synthesized cells
-plus the stored ends and their select and enable logic, about 51,500 cells, which its trial
-synthesis counts. Fewer contexts would bring the count nearer 48,000 but take walks away
-from the released function, so the parameter is not set again. The 48,000 cells of the
-requirements estimate release 1.x's netlist. The locked cell ceiling is twice the planned
-size, 103,000.
+Release 2.0 keeps 12 contexts. Its size was planned as release 1.1's 47,725 synthesized
+cells plus the stored ends and their select and enable logic, about 51,500 cells. Its trial
+synthesis at commit 6b8a0ac counted 50,208 standard cells (49,975 without buffers and ties,
+12,609 flops, 7,542 um2), 2,483 more than release 1.1 and 2.5% under the plan, so the
+planned size of release 2.0 is the measured 50,208 (runs record Release 2.0, Trial
+synthesis). Fewer contexts would bring the count nearer 48,000 but take walks away from the
+released function, so the parameter is not set again. The 48,000 cells of the requirements
+estimate release 1.x's netlist. The locked cell ceiling of 103,000 is twice the size first
+planned.
 
 Units
 -----
@@ -320,13 +323,15 @@ update as the forwarded cursor and is registered in the issue cycle with it (des
 G3). A read dropped from walk issue and issued again from the queue loads its walk end again
 by the same rules. The walker is never stalled by S, so a TX stall does not reach the stored
 ends. No stage is added, so a read found in walk step n still transfers at edge
-10 + 2(n - 1). The stored ends and their select and enable logic make up most of release
-2.0's growth over release 1.1, about 3,800 cells.
+10 + 2(n - 1). The stored ends, the walk's end register and their select and enable logic
+make up release 2.0's growth over release 1.1, 2,483 cells and 844 flops in the trial
+synthesis (about 3,800 cells were planned).
 
 A LIST write changes no cursor or stored end. The interface requires a register write to the
 context between a change of its list and its next read (Lufira-HMR interface, Ordering and
-shared resources, and design review, G6), because clearing the end alone would leave a
-cursor whose P assumes the old share.
+shared resources, and design review, G6), because a rewrite can change the payload lines of
+the entries that the cursor's P already counts, and clearing the end alone would leave that
+P in place.
 
 Bank issue and tag ring
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -675,13 +680,44 @@ The die adds 2.16 um on every side. The macro area is 12 x 16.72 x 84 + 4 x 8.36
      - 288.522 x 180.360 um
      - 51.99%
 
-The die is therefore 292.842 x 184.680 um (54,082 um2). Because the script derives the
-outline from the netlist, the outline follows the RTL until it is frozen.
+The die of release 1.x is therefore 292.842 x 184.680 um (54,082 um2).
+
+Release 2.0 commits its outline in the layout settings, exactly, in place of deriving it at
+each run (design review, E2). It was derived by ``make outline`` from the trial synthesis of
+commit 6b8a0ac, with the spare cells added: 1% of the scan netlist's cells in clusters of
+twelve gates and a tie cell, with a flop in every second cluster, 40 clusters of 52.8 um2.
+The floorplan stops unless the core is whole sites and whole rows with 2.16 um on each side,
+and prints the outline that its own netlist would give, so a change of the netlist shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Case
+     - A_cells
+     - A_core
+     - Core W x H
+     - Utilization
+   * - Plan of release 2.0 (780 more flops)
+     - about 8,700 um2
+     - 54,029 um2
+     - 294.0 x 183.8 um
+     - 52%
+   * - Commit 6b8a0ac, 12,609 flops, with 40 spare clusters
+     - 8,461.5 + 52.8 um2
+     - 53,627 um2
+     - 292.950 x 183.060 um
+     - 52.02%
+
+The core is 5,425 sites by 678 rows, and the die 297.270 x 187.380 um (55,702 um2). The
+floorplan check reads 51.92% on the scan netlist without the spares, inside 52 +/- 1%. The
+plan's estimate took about 8,700 um2 of cells, so it came out 1.0 um wider and 0.7 um
+taller than the trial netlist needs.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the RTL of commit 62077f5, which is unchanged since commit 808f184,
+Release 1.0's RTL is frozen at the RTL of commit 62077f5, which is unchanged since commit 808f184,
 with 12 list contexts. The outline it gives is held by the limits as a goal: the die may
 take at most 54,100 um2, the die that 52% starting utilization gives for this RTL. From the
 freeze on, an RTL change needs a reason from a report, a review finding or a failing test,
@@ -695,10 +731,11 @@ SQ at the west end, LIST in the middle and PAYLOAD at the east end. Their pins a
 one long side, on M4. They stand in facing pairs, the west macro of a pair mirrored (MY)
 and the east one unrotated (R0), so that the pins of both face one channel of 10 um. The
 pairs stand back to back with a 0.432 um placement gap, since those sides have no pins. The
-row is 12 x 16.72 + 6 x 10 + 5 x 0.432 = 262.80 um long and centred, from x 15.01 to
-277.81 um, which leaves 12.85 um at each end for the pin fields and the clock and reset
-entries. Snapping the pins to M4 tracks set the row at y 98.496 um, 0.024 um below the core
-top.
+row is 12 x 16.72 + 6 x 10 + 5 x 0.432 = 262.80 um long and centred. On release 1.x's
+outline it runs from x 15.01 to 277.81 um, which leaves 12.85 um at each end for the pin
+fields and the clock and reset entries, and snapping the pins to M4 tracks set the row at
+y 98.496 um, 0.024 um below the core top. On release 2.0's outline it runs from x 17.226 to
+280.024 um, 15.07 and 15.09 um from the core's ends, at y 101.184 um.
 
 Read data, addresses and enables leave a channel through its south mouth, where the
 capture registers sit. Write data reaches a pair on M6 over the row and drops into the
@@ -713,12 +750,14 @@ move to a south row east of the middle and the band bends between the two rows.
 Band and small macros
 ~~~~~~~~~~~~~~~~~~~~~
 
-The logic band under the row is 96.3 um high and carries the west-to-east pipeline. The four
+The logic band under the row is 96.3 um high (99.0 um in release 2.0) and carries the
+west-to-east pipeline. The four
 ``fakeregfile_128x64`` macros (8.36 x 33.6 um) stand on the south edge in two facing pairs
-under the completion builder, 24 um off the east edge of the core (x 212.8 to 266.7 um), so
-that the TX pins beside them still reach the band. Their reader and writer, the tag
+under the completion builder, 24 um off the east edge of the core (x 212.8 to 266.7 um, and
+x 217.2 to 271.1 um in release 2.0), so that the TX pins beside them still reach the band. Their reader and writer, the tag
 tracker, is placed beside them. The two ``fakeram_256x64`` macros (16.72 x 42 um) stand on
-the south edge as one facing pair centred at 55% of the core width (x 139.1 to 182.6 um).
+the south edge as one facing pair centred at 55% of the core width (x 139.1 to 182.6 um,
+and x 141.6 to 185.0 um in release 2.0).
 
 Pins
 ~~~~
@@ -730,7 +769,15 @@ stream, ``tx_tready``, the four credit limits, the four ``tx_credit_infinite`` b
 ``scan_out`` pins (719 pins). Buses are placed in bit order from south to north on M4 tracks
 spread evenly from y 3.18 to 96.49 um. Each chain's scan pin is set between the bus pins at
 its share of the edge, chain 0 to the south, and ``core_clk`` takes the slot nearest the
-middle of the die's height.
+middle of the die's height, between ``rx_tuser[105]`` and ``rx_tuser[106]``.
+
+Release 2.0 keeps the edges, the order and the layer of every pin (``doc/pin_order.csv``)
+and moves the positions with its taller edges. ``core_clk`` keeps its slot, and the west
+edge's pins are spread so that the clock lands at the middle of the die's height
+(y 93.708 um): the west pins run from y 3.180 to 97.884 um and the east pins from y 3.180 to
+99.180 um. Release 2.0's positions are in ``doc/pin_order_2.csv``, which ``make pin-order``
+writes from the placed layout, and ``make pin-order-check`` compares a layout with both
+files.
 
 Power grid
 ~~~~~~~~~~

@@ -198,9 +198,30 @@ router's marker count, and area is the standard-cell area.
      - 0
      - 0
      - 9,396.0 / as A / 9,396.5, routed DEFs equal to R4's and C1's
+   * - Release 2.0 placement, stored end per context (see release-2.0.rst)
+     - 6b8a0ac
+     - Placement
+     - +22.3
+     - 0
+     - +13.4
+     - 0
+     - n/a
+     - 8,461 (cells with scan flops)
+   * - Run 2.0-F1, release 2.0 first full pass (see release-2.0.rst)
+     - ba4a687
+     - GDS, full sign-off and own checks; sign-off FAIL on ``record`` alone (sign-off slack)
+     - +33.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,706.2 (sign-off's cell area)
 
 Records
 -------
+
+The make targets named ``r11-*`` and ``eco-records`` below are those of the commits that
+wrote the records (release 1.0 to 1.2); head builds release 2.0 only.
 
 - synth-sizing.rst: first cell count and the choice of ``N_CONTEXTS``.
 - place-walker-paths.rst: the worst placed paths before and after the walker rework.
@@ -241,3 +262,6 @@ Records
 - signoff.csv: the sign-off figures of release 1.0's steppings, written on R1, of release
   1.1's, written on R3 and R3b and written again unchanged on R4 and R5, and of stepping C,
   written on R5, by ``make signoff SIGNOFF_FLAGS=--record``.
+- release-2.0.rst: release 2.0's trial synthesis, outline, pins, placement, the in-order
+  figure on release 1.1's walker, the first full pass 2.0-F1, and the lock lines of the
+  earlier releases' commits.

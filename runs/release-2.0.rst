@@ -1,0 +1,218 @@
+Release 2.0, first full pass
+============================
+
+Release 2.0 is a derivative of release 1.1 for a new floorplan slot. Each of the 12 list
+contexts keeps a stored end, so that in-order reads keep full rate whatever the alignment of
+each list line's last data entry (Lufira-HMR interface, Stored end). The outline is the one
+that 52% starting utilization gives the larger netlist. This record covers the trial
+synthesis, the outline, the placement, the first full pass to GDS with its sign-off run, and
+the RTL freeze. Stepping B is not part of it.
+
+Trial synthesis
+---------------
+
+Synthesis of commit 6b8a0ac (12 contexts, slow corner, RVT and LVT) reported::
+
+   synth: 50208 standard cells, 49975 without buffers and ties, 7542.3 um2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Standard cells
+     - Flops
+     - Cell area (um2)
+   * - Release 1.1 (commit 5694471, rebuilt here)
+     - 47,725
+     - 11,765
+     - 7,101.2
+   * - Release 2.0 (commit 6b8a0ac)
+     - 50,208
+     - 12,609
+     - 7,542.3
+
+The stored ends add 780 flops and the walk's end register 65, less the one-bit register it
+replaces. The count is 2.5% under the planned 51,500, because the select is an AND-OR on the
+one-hot context select that the cursor already uses. The design specification now gives the
+measured count as the planned size. The locked ceiling is 103,000.
+
+Outline
+-------
+
+``make outline`` on that netlist printed::
+
+   scan netlist: 50208 cells, 8461.5 um2 (12609 flops at scan size), 19381.8 um2 of macros
+   spares: 40 clusters, 52.8 um2
+   derived core: 292.950 x 183.060 um (5425 sites by 678 rows), die 297.270 x 187.380 um
+
+The outline is committed exactly in the layout settings, and the floorplan stops unless the
+core is whole sites and rows with the 2.16 um margin on each side (design review, E2). The
+plan estimated a core of 294.0 x 183.8 um from about 8,700 um2 of cells; the netlist needs
+8,514 um2 with its spares, so the core is 1.0 um narrower and 0.7 um lower. The die is
+55,702 um2. The floorplan check on the placed layout read::
+
+   PASS utilization: 51.92% of the 292.9 x 183.1 um core (8461 um2 cells with scan flops, 19382 um2 macros), target 52%
+   PASS outline: die 297.270 x 187.380 um, core 292.950 x 183.060 um, as committed
+   PASS line-bank-row: 12 macros, SQ-LIST-PAYLOAD west to east, MY then R0 in pairs, channels 10.01 9.96 10.01 10.01 10.01 10.01 um, ends 15.07 15.09 um
+
+The check counts the scan netlist without the spares, which the floorplan puts at 52.02%.
+The first commit of the outline (55bc85f) was made on this netlist while the walker was
+still being finished; CI on a clone of that commit, which still held release 1.1's walker,
+read 50.98% and failed the utilization item, as it should.
+
+Pins
+----
+
+On the taller west edge the pin placement first gave ``core_clk`` the slot nearest the
+middle, between ``rx_tuser[96]`` and ``rx_tuser[97]``, nine slots from its place in
+``doc/pin_order.csv``. The clock now keeps its released slot, between ``rx_tuser[105]`` and
+``rx_tuser[106]``, and the west pins are spread so that it lands at the middle of the die's
+height (y 93.708 um). Every pin keeps its edge, order and layer, and ``doc/pin_order_2.csv``
+holds release 2.0's positions. ``make pin-order-check`` compares a layout with both files.
+Its bad case first edited the DEF with a pattern that missed the indented pin lines, so the
+copy equalled the layout; it seemed to fail only while the committed order still differed,
+and CI on commit ba4a687 then reported that the check passed the unchanged copy. The case
+now swaps ``rx_tdata[0]`` and ``rx_tdata[1]`` in the PINS section, stops unless exactly
+those two lines changed, and the check fails on the copy as it should::
+
+   FAIL pin-order: edges, order or layers of build/pin_order/swapped.def differ from doc/pin_order.csv
+   FAIL pin-positions: build/pin_order/swapped.def differs from doc/pin_order_2.csv
+
+Placement
+---------
+
+The placed layout of commit 6b8a0ac's netlist (slow corner, functional mode, placement
+parasitics, ideal clock, with the scan flops, clock gates, 5% OCV and the SDC's uncertainty)
+has a worst setup slack of +22.3 ps and hold of +13.4 ps, so no RTL change was needed before
+the full pass. ``make place_paths`` grouped the 30 worst paths by cause::
+
+   carry chain      9 paths, slack 22.3 to 44.3 ps
+   macro output, priority chain   6 paths, slack 23.7 to 41.9 ps
+   macro output    10 paths, slack 25.4 to 39.0 ps
+   logic depth      2 paths, slack 33.9 to 42.1 ps
+   macro output, carry chain   2 paths, slack 36.9 to 42.6 ps
+   priority chain   1 paths, slack 40.8 to 40.8 ps
+
+They are release 1.1's worst groups: the walker's line and entry registers into
+``b_candidate_q`` and ``b_ends_q`` through carry chains, and the LIST macro outputs into the
+hit, share, pass and cross registers. No new path of the stored end is among them, since
+its select feeds the walk issue stage from flops (timed on the synthesized netlist with
+ideal clocks and no wires, the worst stored-end path, from the resolve registers into
+``a_end_valid_q``, had +147 ps). Global routing for the congestion estimate found no tile over capacity.
+
+First full pass, run 2.0-F1
+---------------------------
+
+The layout ran from the synthesized netlist through the floorplan, scan insertion and
+stitching, placement, the clock tree, routing and the finishing step in ``build/flow``, then
+took 51 clusters of spare cells (638 spares and 51 tie cells, 0.99% of 64,205 standard
+cells) and the routing of their ties into ``build/final``, in about 10 minutes on 8 threads.
+The router left no violation::
+
+   routing violations after detailed route: 0; after fill: 0; antenna violations: 0
+
+``make signoff THREADS=8`` on the build of commit ba4a687 (whose layout inputs are those of
+commit 6b8a0ac's RTL and the flow of commit 55bc85f; the placement report's paths were added
+later and change no layout) then ran the whole sign-off and the project's own checks in
+26 min. The sign-off run ended::
+
+   PASS  slack        36 of 36 items passed, 530 s
+   PASS  ir           2 of 2 items passed, 702 s
+   PASS  mutants      2 of 2 items passed, 1212 s
+   PASS  drc          3 of 3 items passed, 1232 s
+   PASS  goals        4 of 4 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for lufira_hmr_2: run once with --record, and commit it
+   SIGNOFF FAIL lufira_hmr_2 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Checks
+     - Result
+   * - Project
+     - record
+     - Fails: no figures of release 2.0 recorded yet. The fix is a run with ``--record``
+       and its ``runs/signoff.csv`` committed.
+   * - Project
+     - lock, goals
+     - Pass: both locked limits files compared; the four bench goals met
+   * - Function
+     - design, bench, coverage, mutants, gatesim
+     - Pass: 12 runs, 24 gate-level runs, 100% lines and 98.6% branches, mutants 30 of 30
+       and 20 of 20
+   * - Logic
+     - size, equiv, rtl, structure, crossings
+     - Pass: 49,975 of 103,000 cells; 91 of 40,888 compare points rest on random cycles
+   * - Layout and decks
+     - placement, macros, grid, routing, power, ir, drc, lvs
+     - Pass; antenna not applicable (no rules in the kit)
+   * - Timing
+     - corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions
+     - Pass
+   * - Own checks
+     - final-equivalence, scan shift, reset four-state, SLVT share, floorplan, clock
+       report, views, pin order
+     - Pass, 8 of 8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2.0-F1
+   * - Setup at SS
+     - +33.5 ps, LIST macro output into ``b_hit_low_q``
+   * - Hold at SS, FF
+     - +42.0 ps, +12.0 ps (scan paths in the completion builder)
+   * - Static drop
+     - 1.095% VDD, 1.175% VSS, at a tag register file
+   * - Power, workload at TT
+     - 169.2 mW
+   * - Clock insertion at SS, FF
+     - 288.1 ps, 177.5 ps; port skew 17.8 ps at SS
+   * - Die, cell area
+     - 55,702 um2; 9,706.2 um2 of cells
+   * - Final netlist against the synthesized one
+     - EQUIVALENT in 50 s, ``scan_en`` held low
+   * - Scan shift
+     - 16 chains of 788 to 789 flops
+   * - SLVT
+     - 0.00% of 64,894 standard cells
+
+No RTL change was called for: timing, drop and the function checks pass, and the worst
+paths are those of release 1.1. The RTL of commit 6b8a0ac is therefore release 2.0's RTL
+freeze, with 50,208 synthesized cells, a core of 292.950 x 183.060 um and a die of
+297.270 x 187.380 um (55,702 um2).
+
+In-order figure on release 1.1's walker
+---------------------------------------
+
+The ``inorder`` test was run once, outside CI, on release 1.1's walker: the RTL of commit
+5694471, whose only difference from release 2.0's is the walker, built with release 2.0's
+bench by the same Verilator command that sign-off uses, and run with ``+test=inorder``. It
+printed ``FIGURE inorder_rate_pct 68.1``: 768 beats from edge 265 to edge 1392, 1,128 cycles,
+which is 768 / (768 + 12 x 15 x 2), two cycles for every list line after each context's
+first. The run then ended with BENCH FAIL, since the test requires 100. This is the
+n/(n + 2) of the interface at four entries a line, less the first line of each context
+(design review, G4). On release 2.0's walker the same test prints 100.
+
+Locked limits of the earlier releases
+-------------------------------------
+
+Beside today's locked limits, ``signoff run --only lock`` on clones of commits 341ed51
+(release 1.0), 195ddbb (release 1.1) and 6d4030a (release 1.2) failed on one file alone::
+
+   fail files: 1 of 2 locked files are missing or changed: signoff/lufira_hmr_2.limits.toml
+
+With no locked limits beside the clone (release 1.0's commit in a folder of its own) the
+lock line was not applicable, with nothing to compare, and the run failed only because it
+judged nothing else.
+
+Release 1.2's README did not say how release 1.0's commit fared beside the lock of release
+1.2's time, which held the bench, release 1.1's bench patch and both design files. With a
+lock rebuilt from those files of commit 6d4030a, release 1.0's ``lock`` line failed::
+
+   fail files: 2 of 11 locked files are missing or changed: eco/design.json, eco/release-1.1-tb.patch
+
+and release 1.2's own commit passed (0 of 11 missing or changed).

@@ -1,36 +1,61 @@
 # Lufira-HMR
 
-**Release 1.2**: steppings A, B and C signed off and released on one clean build, run R5
-of commit bf287ee: `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at all three
-steppings with every own check passing, and `signoff run --release` passed at all three on
-the same build. The release commit adds only records and documents to bf287ee. Release 1.1
-is commit 195ddbb, and release 1.0 commit 341ed51.
+**Release 1.2** is the latest release: steppings A, B and C were signed off and released on
+one clean build, run R5 of commit bf287ee, and the release commit is 6d4030a. **Release 2.0
+is in progress**: a derivative with a stored end per list context, on the outline that 52%
+starting utilization gives its larger netlist. Its first full pass to GDS, run 2.0-F1, gave
+every sign-off check a pass but the run record, which had no figures of release 2.0 yet, and
+its RTL is frozen. Its stepping B and its release are still to come.
 
 Lufira-HMR is the NVMe host-memory responder of a PCIe 5.0 storage exerciser: one flat
 ASAP7 block that answers the SSD's memory reads and writes from on-chip banks, walks PRP
 lists and SGL chains for data reads, checks completion entries and rings the CQ doorbell.
-It has 18 SRAM macros and one clock, `core_clk`, at 1.000 ns in stepping A, 0.962 ns in
-stepping B and 0.926 ns in stepping C. Steppings B and C are closed by timing ECO rounds on
-stepping A's routed database, stepping C's on top of stepping B's. The
-specification is the Lufira-HMR design specification (`doc/plan.rst`), the ports and
+It has 18 SRAM macros and one clock, `core_clk`, at 1.000 ns. The repository's head builds
+release 2.0, whose 12 list contexts each keep the end of the last data entry at which the
+cursor moved on, so that reads that follow each list in order keep one CplD beat per cycle.
+The specification is the Lufira-HMR design specification (`doc/plan.rst`), the ports and
 registers are in the Lufira-HMR interface (`doc/interface.rst`), and the integration notes
 in `doc/integration.rst`.
 
-<img src="doc/images/routed_b_small.png" width="600" alt="routed layout of stepping B">
+<img src="doc/images/release-2.0-a.png" width="600" alt="final layout of release 2.0, stepping A">
 
-Routed layout of release 1.1's stepping B, drawn by `make r11-pictures` with only the M4
-wires shown: the row of twelve line-bank macros in the north, the completion-entry and tag
-macros along the south edge, and the logic band between them, whose RX pins are on the west
-edge and TX pins on the east edge. `doc/images/release-1.1-spares.png` shows stepping A with
-its spare cells, and `doc/images/release-1.2-eco-c.png` stepping C with the cells that the
-ECO rounds of steppings B and C touched.
+Final layout of release 2.0's stepping A (run 2.0-F1), drawn by `make final-picture` with
+only the M4 wires shown: the row of twelve line-bank macros in the north, the
+completion-entry and tag macros along the south edge, and the logic band between them, whose
+RX pins are on the west edge and TX pins on the east edge.
 
-## Targets
+## Release 2.0 targets
+
+Run 2.0-F1 is `make signoff THREADS=8` on the build of commit ba4a687 (its layout from
+commit 6b8a0ac's RTL, unchanged since), recorded in `runs/release-2.0.rst`. Times are
+sign-off's, setup at SS and hold at the worst of SS and FF, functional mode.
+
+| Target | Specification | Stepping A, 1.000 ns, run 2.0-F1 |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | FAIL on `record` alone (no row of release 2.0 in `runs/signoff.csv` yet); 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| Setup WNS at SS | >= 0 | +33.5 ps |
+| Hold WNS at SS, FF | >= 0 | +42.0 ps, +12.0 ps |
+| Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 |
+| In-order rate | 100 (`bench_min_inorder_rate_pct`) | `inorder_rate_pct` = 100 (68.1 on release 1.1's walker) |
+| Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing step |
+| Cells | 51,500 planned, at most 103,000 | 50,208 synthesized (49,975 without buffers and ties) |
+| Outline, utilization | 52%, about 1.6:1 | core 292.950 x 183.060 um, 51.92% (52.02% with spares), aspect 1.600 |
+| Die area | set at RTL freeze | 55,702 um2 (297.270 x 187.380 um) |
+| SLVT share | <= 25% of cells | 0% |
+| Static IR drop | <= 2% a rail | 1.095% VDD, 1.175% VSS |
+| Power, workload at TT | (reported) | 169.2 mW |
+| DRC, LVS, routing | clean | PASS |
+| Signal layers | M1 to M7 | M2 to M7 |
+| Pin order | `doc/pin_order.csv` | equal; positions in `doc/pin_order_2.csv` |
+| Clock insertion at SS, FF | (reported) | 288.1 ps, 177.5 ps, spread 37.5, 24.2 ps |
+| Spare cells | about 1% | 638 spares and 51 tie cells (0.99%) |
+| Mutants, coverage | 85% and 70%; 90% | 30 of 30, 20 of 20; 100% lines, 98.6% branches |
+
+## Release 1.2 targets
 
 Every figure in this table comes from one clean build, run R5 of the run records
 (`runs/README.rst`, `runs/release-1.2.rst`): `make signoff SIGNOFF_FLAGS=--record` on 8
 threads on commit bf287ee, then `signoff run --release` of each stepping on that build.
-Times are sign-off's, setup at SS and hold at the worst of SS and FF, functional mode.
 
 | Target | Specification | Stepping A, 1.000 ns | Stepping B, 0.962 ns | Stepping C, 0.926 ns |
 |---|---|---|---|---|
@@ -52,92 +77,61 @@ Times are sign-off's, setup at SS and hold at the worst of SS and FF, functional
 | Clock insertion at SS, FF | (reported) | 287.6 ps, 175.3 ps, spread 42.5, 29.2 ps | the same tree, the same figures | the same tree, 287.8 ps, 175.4 ps, spread 42.1, 29.0 ps |
 | Spare cells | about 1% | 638 spares and 51 tie cells (1.00%) | the same | the same |
 
-## Changes since release 1.1
+## Status of release 2.0
 
-- Stepping C runs `core_clk` at 0.926 ns (1.08 GHz). One ECO round on stepping B's routed
-  database changes the Vt of 682 cells, resizes 131 and moves 8 (813 cells, 711 of them
-  now SLVT), on the list walker's cones behind the LIST macros, where stepping A lacks 56.9 ps
-  at 0.926 ns (`runs/release-1.2.rst`). Nothing else in the design changes.
-- Stepping C has its own sign-off configuration (`signoff/lufira_hmr_11_c.toml`), constraints
-  (`constraints/lufira_hmr_func_c.sdc`), hand-off views and round record in `runs/`.
-- `make r11-pin-order` compares the pin order of all three steppings with
-  `doc/pin_order.csv`.
-- The design review records E1 to E4 of a stored-end change that would restore release
-  1.0's in-order full rate. It was not made, because it does not fit the frozen outline's
-  starting utilization band.
+Run 2.0-F1 is the first full pass of release 2.0: synthesis, the layout to routed views,
+the spare cells, the final layout, its GDS and views, then `signoff run
+signoff/lufira_hmr_2.toml` in full (both modes, every check) and the project's own checks,
+in 26 min on the build of commit ba4a687. Its failures by class:
 
-## Changes since release 1.0
+| Class | Checks | Result |
+|---|---|---|
+| Project | `record` | Fails: `runs/signoff.csv` has no row of `lufira_hmr_2` until a run writes it with `--record` |
+| Project | `lock`, `goals` | Pass (both locked limits files compared; goals 4 of 4) |
+| Function | `design`, `bench`, `coverage`, `mutants`, `gatesim` | Pass |
+| Logic | `size`, `equiv`, `rtl`, `structure`, `crossings` | Pass |
+| Layout and decks | `placement`, `macros`, `grid`, `routing`, `power`, `ir`, `drc`, `lvs` | Pass (`antenna` not applicable) |
+| Timing | `corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`, `constrained`, `exceptions` | Pass |
+| Own checks | final-equivalence, scan shift, reset four-state, SLVT share, floorplan, clock report, views, pin order | Pass, 8 of 8 |
 
-- An SGL read that runs past its data block is completed through the run of blocks that
-  continue each other in host memory, in the same list line at no extra cycle, and across
-  list lines and chained segments at 2 cycles a crossing step (Lufira-HMR interface, Runs
-  and crossings). A block that continues the one before it inside a 64-byte line shares
-  that block's last payload line, which changes the PAYLOAD layout of such lists only
-  (Lufira-HMR interface, Payload line mapping; Lufira-HMR integration, Release 1.1).
-- A read that fails after its first chunk sends its whole chunks as CplDs and then one
-  Completer Abort with the bytes not sent and lower address 0x00 (Failed reads). At most
-  four such reads wait for bank issue at once.
-- The cursor moves on after a read that ends at a line's last data entry only when that end
-  lies on a 64-byte boundary (Cursor and steps).
-- Context-indexed walker reads are defined for every context number, with assertions.
-- The RTL and bench changes are patches in `eco/` that make applies to a copy. A patch of
-  release 1.0's routed database would touch far more than 5% of its cells, so stepping A is
-  laid out anew on release 1.0's floorplan, with outline, macros, pins, pin order and power
-  grid held by sign-off's `[frozen]` check against release 1.0's routed DEF
-  (`runs/release-1.1.rst`).
-- 638 spare cells with 51 tie cells are placed near the list walker, the classifier and the
-  completion builder and over the band, for later metal-only changes.
-- The design review records D1 to D5 of the change's review and W1 to W3 of the new Murphi
-  model of the walk (`model/walk.m`, in `make model`).
+Closed in release 2.0: the specification of the stored end and the review rows G1 to G8,
+the walk model with the stored end (`make model`), the RTL and bench with every G case, the
+in-order figure at 100 and below 100 on release 1.1's walker, mutants and coverage in CI,
+the trial synthesis count, the committed outline, placed timing before routing (+22.3 ps at
+SS with ideal clocks), the first full pass, and the RTL freeze.
 
-## Status
+Open in release 2.0: the `record` line of sign-off, which needs a run with `--record` and
+its `runs/signoff.csv` committed; the die goal, which enters release 2.0's limits from the
+RTL freeze below; stepping B at 0.962 ns; the release runs (`--release`). The weak points of
+release 1.2 that concern the same logic stand: sign-off's comparison of the RTL with the
+netlist rests 91 of its 40,888 compare points (list walker registers) on 20,000 random
+cycles and compares with `scan_en` held low; macro paths, macro power and the static drop
+are estimates on typical-only views; the walk model is small (two contexts, a three-line
+list, `doc/plan.rst`, Walk model). Three mutants of a second draw (`--seed 3`) survived, two
+of them in the stored end's value while its valid bit is clear, which nothing reads.
 
-All three steppings of release 1.2 are **signed off and released** on the build of commit
-bf287ee (run R5). In a clean clone beside the locked limits, `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` gave SIGNOFF PASS for stepping A (29 passed, `lock`
-compared, `frozen` 8 of 8 against release 1.0's routed DEF), for stepping B (29 passed,
-`frozen` 10 of 10 against release 1.1's stepping A) and for stepping C (29 passed, `frozen`
-10 of 10 against release 1.1's stepping A), and all 23 rows of its own table passed, in
-88 min 46 s. On the same build, `signoff run --release` gave SIGNOFF PASS for each stepping
-(stepping A 30 passed with `record` 18 of 18 compared, in 24 min 41 s; stepping B 30 passed, 19 of 19, 23 min 33 s; stepping C 30 passed, 19 of 19, 21 min 42 s); not applicable in every run: antenna (the kit has no antenna rules), rebuilt,
-levels and faults (none listed). The routed DEFs of steppings A and B are byte for byte
-those of release 1.1's run R4 (SHA-256 5aa26041... and f63de9b5...), and stepping C's is
-that of run C1 (585c8f8b...).
+## Changes in release 2.0
 
-Closed: function and coverage (bench, mutants, coverage, gate-level bench), equivalence of
-the final netlists with the synthesized one and with the RTL, timing at 1.000 ns, 0.962 ns
-and 0.926 ns, clocks, electrical, DRC, LVS, routing, placement, crossings, static drop, die
-area, the frozen outline, pins and grid, scan shift, reset four-state simulation, SLVT
-share, the hand-off views of the three steppings, and the pin order (`doc/pin_order.csv`
-written from release 1.0's stepping A, and equal to the order of each of the three
-steppings of release 1.2). No item is pending.
-
-Limits of the checks, as sign-off's notes and the run record state them:
-- Sign-off's comparison of the RTL with the netlist rests 91 of its 38,356 compare points
-  (list walker registers) on 20,000 random cycles, not on a proof, and compares with
-  `scan_en` held low; the scan chains are checked by the own scan-shift simulation.
-- Sign-off set aside 30 mutants by its own rule, without proof, and drew others in their
-  place (RAM idle pins, unused reads, word order or scan mode only).
-- Eight RX header input bits are unread by design, and listed with their reasons under the
-  sign-off's allowances.
-- The reset four-state simulation runs on release 1.1's RTL; the netlists are proved equal
-  to its synthesized netlist instead.
-- The equivalence of steppings B and C takes the synthesized netlist as reference, which
-  stepping A's final netlist is proved equal to: with stepping A's netlist as reference, the
-  spare flops' tied-off clocks gave the equivalence checker no answer.
-
-Open: nothing is pending against the specification's targets, and no run of this release
-is outstanding. Stepping A is a new layout on release 1.0's floorplan, not a metal or cell
-patch of release 1.0, because a patch would need 18,505 gates against the 2,896 cells of
-the 5% budget (`make r11-patch-size`, `runs/release-1.1.rst`). That count is an upper bound:
-the cone tool stops its proofs at a time budget and counts the nets it has not proved equal
-as changed. The margins of steppings B and C (+21.0 and +19.4 ps) rest on worst
-paths that start at LIST macros whose views are typical only, so they are estimates.
+- Each list context keeps a stored end and a valid bit, written with its cursor, and the
+  cursor moves on whenever a read ends at the line's last data entry, as in release 1.0. A
+  first step carries the stored end, so that the next line's first entry that continues it
+  shares its payload line (Lufira-HMR interface, Cursor and steps, and Stored end). Latency
+  stays 10 cycles and 2 per further step.
+- A LIST-window write or preload to a context's list must be followed by a register write to
+  that context before its next read, or that read's result is undefined (Lufira-HMR
+  interface, Ordering and shared resources; Lufira-HMR design review, G6).
+- The outline grows to a core of 292.950 x 183.060 um and a die of 297.270 x 187.380 um.
+  Every pin keeps its edge, order and layer, and the positions follow the new edges
+  (`doc/pin_order_2.csv`).
+- The bench's `latency,inorder` run prints `FIGURE inorder_rate_pct`, and its `walker` run
+  holds the cases of the design review's G1 to G6, E3 and E4.
+- `rtl/`, `tb/` and `model/` hold release 2.0 as plain files; release 1.1's patches are
+  folded in.
 
 ## Restrictions of the specification
 
-These are stated restrictions of the design, each in the section named, and they stand in
-this release:
+These are stated restrictions of the design, each in the section named. They stand in release
+2.0 as in release 1.2:
 
 - The latency rule's list segment is one 64-byte list line per walk step, so a 4 KB PRP list
   page is 64 segments and a 256-byte SGL segment is 4 (Lufira-HMR interface, Latency and
@@ -152,14 +146,6 @@ this release:
   from the chunk of the first such byte, even when another entry of the list holds them,
   because a read is completed from one run of consecutive payload lines (Lufira-HMR
   interface, Runs and crossings).
-- In-order reads keep full rate only when the last data entry of each list line ends on a
-  64-byte boundary: after a read that ends at such an entry inside a 64-byte line, the next
-  read takes one further walk step, since the cursor cannot know whether the next entry
-  shares that line. Keeping release 1.0's behaviour would need a stored end and a valid
-  bit for every context, 780 flops. As scan flops they take about 284 um2, with about
-  470 um2 of select and enable logic, and the frozen outline's 52% +/- 1% starting
-  utilization leaves 239 um2 (52.54% of 52,037.8 um2 now), so the change was not made
-  (Lufira-HMR interface, Cursor and steps; Lufira-HMR design review, E1).
 - While three or more reads that fail after their first chunk wait for bank issue, no
   further read is taken, so a stream of such reads is held to fewer than 512 outstanding
   (Lufira-HMR interface, Ordering and shared resources).
@@ -175,22 +161,38 @@ this release:
 Review findings whose cover is partial are listed with what they leave out in the
 Lufira-HMR design review (S3, M1, M5 and C3).
 
+Release 1.1 and 1.2 also keep full rate for in-order reads only when the last data entry of
+each list line ends on a 64-byte boundary (the cursor rule), because the stored end did not
+fit their frozen outline (Lufira-HMR interface, Cursor and steps; Lufira-HMR design review,
+E1). Release 2.0 lifts that restriction.
+
 ## RTL freeze
 
-The RTL of release 1.0 is frozen at commit 62077f5 (unchanged since commit 808f184), 12 list
-contexts, and stays in `rtl/`, so that release 1.0 rebuilds. Release 1.1's RTL is that RTL
-with `eco/release-1.1-rtl.patch` applied, a change made for the review finding C2 and its
-review D1 to D5 (Lufira-HMR design review). Its outline is release 1.0's, a core of 288.5 x
-180.4 um (52,038 um2) and a die of 292.8 x 184.7 um (54,082 um2) with an aspect of 1.60,
-held by the limits' goal of at most 54,100 um2 of die and by sign-off's `[frozen]` check.
+Release 2.0's RTL is frozen at commit 6b8a0ac, whose RTL `rtl/` still holds: 12 list
+contexts, 50,208 synthesized standard cells (49,975 without buffers and ties, 12,609 flops).
+Its measured outline is a core of 292.950 x 183.060 um (53,627 um2, 5,425 sites by 678 rows)
+and a die of 297.270 x 187.380 um (55,702 um2), committed in `flow/config.tcl`. From the
+freeze on, an RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit message and its run record. The die goal of release 2.0's limits is to
+be set from this die.
+
+Release 1.0's RTL was frozen at commit 62077f5, and release 1.1's is that RTL with its patch,
+on release 1.0's outline (a die of 292.842 x 184.680 um, 54,082 um2). Both stay in their
+commits.
 
 ## Releases
 
+Head builds release 2.0 only. Each earlier release is rebuilt from its own commit in a clean
+clone, with `build/` linked to an empty folder. Beside today's locked limits, the `lock` line
+of those commits fails on `signoff/lufira_hmr_2.limits.toml` alone, which they lack, and
+every other check runs as before; with no locked limits beside the clone, `lock` has nothing
+to compare (`runs/release-2.0.rst`).
+
 | Release | Commit | How to rebuild and sign it off |
 |---|---|---|
-| 1.0 | 341ed51 | `git checkout 341ed51`, then `make signoff` (run R1 on e7960fd, R2 on 341ed51); that commit's README names a tag `v1.0`, which the repository does not keep, so the commit names the release |
+| 1.0 | 341ed51 | `git checkout 341ed51`, then `make signoff` (run R1 on e7960fd, R2 on 341ed51). Beside the lock of release 1.2's time its `lock` line failed too, on release 1.1's bench patch and design file, which that commit lacks (checked on a lock rebuilt from release 1.2's locked files, `runs/release-2.0.rst`). That commit's README names a tag `v1.0`, which the repository does not keep |
 | 1.1 | 195ddbb, which adds only records and documents to b972834, the commit built and signed off in run R4 | `git checkout 195ddbb`, then `make signoff`, then `signoff run signoff/lufira_hmr_11.toml --release` and the same for `lufira_hmr_11_b.toml`, each with its own `--out` (run R4) |
-| 1.2 | this commit, which adds only records and documents to bf287ee, the commit built and signed off in run R5 | `make signoff`, then `signoff run --release` of `signoff/lufira_hmr_11.toml`, `lufira_hmr_11_b.toml` and `lufira_hmr_11_c.toml`, each with its own `--out` (run R5); the repository keeps no tags |
+| 1.2 | 6d4030a, which adds only records and documents to bf287ee, the commit built and signed off in run R5 | `git checkout 6d4030a`, then `make signoff`, then `signoff run --release` of `signoff/lufira_hmr_11.toml`, `lufira_hmr_11_b.toml` and `lufira_hmr_11_c.toml`, each with its own `--out` (run R5) |
 
 ## Tools
 
@@ -202,27 +204,22 @@ and Debian's `rumur` runs the protocol models (`make model`).
 
 ## Use
 
-    make ci          # the test command that CI runs: both releases' bench, mutants and coverage,
-                     # synthesis, equivalence, constraints, layout through detailed placement, checks
-    make signoff     # the three steppings of release 1.2 from a clean checkout: release 1.0's
-                     # stepping A to its routed database, release 1.1's layout and spares, the
-                     # ECO rounds of steppings B and C, the views, every sign-off run and own
-                     # check, one table
-    make signoff-a   # stepping A's sign-off and own checks alone (signoff-b, signoff-c likewise)
-    make signoff-1.0 # release 1.0's two steppings, as its release signed them off
-    make r11-final   # release 1.1's stepping A layout with its spares
-    make r11-eco     # stepping B's rounds (r11-eco-c: stepping C's, after them)
-    make r11-views   # hand-off views of the three steppings, in build/release-1.1/views
-    make r11-records # copy the spares and each round's cells, summary and worst paths to runs/
-    make r11-pictures # the pictures in doc/images of release 1.1's database
-    make r11-pin-order # the pin order of each stepping against doc/pin_order.csv
-    make r11-c-start-paths # steppings A and B timed at 0.926 ns, worst paths grouped into runs/
-    make r11-patch-size  # the size that a patch of release 1.0's layout would need
-    make model       # the Murphi models
+    make ci            # the test command that CI runs: bench, mutants and coverage, synthesis,
+                       # equivalence, constraints, layout through detailed placement, checks
+    make signoff       # release 2.0's stepping A from a clean checkout: synthesis, layout,
+                       # spares, final layout, GDS and views, the sign-off run and own checks
+    make outline       # the outline that the synthesized netlist gives, with its spares
+    make place_paths   # the placed layout's worst setup paths, grouped by cause
+    make final         # the final layout with its spare cells, and its GDS
+    make final-views   # the hand-off views of the final layout, in build/views/A
+    make final-picture # doc/images/release-2.0-a.png
+    make pin-order     # doc/pin_order_2.csv from the placed layout
+    make pin-order-check # a layout's pin order against doc/pin_order.csv and doc/pin_order_2.csv
+    make worst-paths   # the last sign-off run's worst paths, grouped by cause
+    make model         # the Murphi models
 
 `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` from the run.
 `build/` must be a link to a folder outside the checkout (for example under /var/cache).
 Run the sign-off in a checkout beside the locked limits, so that its `lock` line compares
-them. In run R5 a full `make signoff` from a clean clone took 88 min 46 s on 8 threads
-(about 19 min of building the three steppings, then about 24, 23 and 22 min of sign-off and own checks for steppings A, B and C), and the release bars 24 min 41 s, 23 min 33 s and 21 min 42 s for steppings A, B and C, on
-7, 7 and 8 threads, side by side with the other runs.
+them. Run 2.0-F1's `make signoff` took 26 min on 8 threads on a built layout; the layout
+from synthesis to the final views takes about 10 min.
