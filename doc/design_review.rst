@@ -597,7 +597,7 @@ check's report of release 1.1's stepping A (52.54% of 52,037.8 um2, 7,959 um2 of
      - None in release 1.2, since the change was not made there. In release 2.0, bench run
        walker, case e4: a read of another context resolves between a move-on and the next
        read of the context, which must still share the payload line, against the reference
-       model.
+       model. Walk model, seeded fault END_FROM_RESOLVE.
 
 The same review found sound the move-on and stored-end rules against the payload mapping in
 every case worked (shares, chain-only lines, the list's last entry and the wrap, the crossing
@@ -634,7 +634,8 @@ The bench run ``latency,inorder`` runs the test ``latency`` and then the in-orde
      - The stored end belongs to the cursor. It is written whenever the cursor is written
        and held whenever the cursor is held, so a walk without a hit leaves both.
      - Bench run walker, case g1: the move-on, the failed read, then the read of the
-       continuing entry at 0x1124, compared with the reference model.
+       continuing entry at 0x1124, compared with the reference model. Walk model, seeded
+       fault END_CLEARED_ON_MISS (make model).
    * - G2
      - After the move-on, a read of all of entry 1 gets line 0x24 and writes the cursor
        (L1, 1, 4), whose P already counts the share. None of the plan's clearing cases
@@ -644,7 +645,8 @@ The bench run ``latency,inorder`` runs the test ``latency`` and then the in-orde
      - Every cursor write clears the stored end, except a move-on without the wrap past a
        last data entry whose end lies inside a 64-byte line, which sets it.
      - Bench run walker, case g2: two and three reads on the line after a move-on. The
-       in-order run, in which every list line after the first is this case.
+       in-order run, in which every list line after the first is this case. Walk model,
+       seeded fault END_KEPT_ON_HIT.
    * - G3
      - One-chunk reads of contexts A, B and A are accepted at edges 0, 1 and 2, and the
        first, 0x1100 to 0x1123, moves the cursor of A on with a share. The second read of
@@ -655,7 +657,8 @@ The bench run ``latency,inorder`` runs the test ``latency`` and then the in-orde
      - A first step that takes the forwarded cursor also takes the end and valid bit
        forwarded from walk resolve, registered in the issue cycle with the cursor.
      - Bench run walker, cases g3_aba and g3_aa: the reads A, B, A and A, A across a
-       move-on with a share, with payload lines and edges checked.
+       move-on with a share, with payload lines and edges checked. Walk model, seeded fault
+       END_FROM_FLOPS, whose counterexample is this case.
    * - G4
      - The in-order figure fixed where each read starts but not its length. With two-chunk
        reads, release 1.1's walker needs 6 cycles for a line of four entries against 8
@@ -676,7 +679,7 @@ The bench run ``latency,inorder`` runs the test ``latency`` and then the in-orde
      - Moderate
      - Only a move-on that does not wrap sets the stored end. The wrap clears it.
      - Bench run walker, case g5: a read of the list's last entry, then a read at the
-       head.
+       head. Walk model, seeded fault END_SET_ON_WRAP.
    * - G6
      - With no read in flight after the move-on, a LIST preload rewrites entry 0 to end at
        0x111F, so entry 1 no longer continues it and 0x1124 maps to line 0x25. The stored
@@ -685,8 +688,8 @@ The bench run ``latency,inorder`` runs the test ``latency`` and then the in-orde
      - Moderate
      - A LIST-window write or preload to a context's list must be followed by a register
        write to that context before its next read, or that read's result is undefined.
-       Clearing the stored end on a LIST write would not do, because the cursor's P already
-       assumes the share.
+       Clearing the stored end on a LIST write would not do, because a rewrite can change
+       the payload lines of the entries that the cursor's P already counts.
      - The ordering table (Lufira-HMR interface, Ordering and shared resources). Bench run
        walker, case g6: the rewrite, a register write, then the read at 0x1124, which gets
        line 0x25 as the reference model gives.
@@ -694,7 +697,8 @@ The bench run ``latency,inorder`` runs the test ``latency`` and then the in-orde
      - The locked cell ceiling rises from 96,000 to 103,000.
      - Moderate
      - Not adopted. The ceiling bounds synthesis at twice the level's own planned size, and
-       release 2.0's planned size is about 51,500 cells. The 48,000 cells of the
+       release 2.0's planned size was about 51,500 cells (its trial synthesis counted
+       50,208). The 48,000 cells of the
        requirements estimate release 1.x's netlist and are not a target of release 2.0.
      - Sign-off's size check.
    * - G8
@@ -712,3 +716,7 @@ of 298.3 by 188.1 um with margins of 2.16 um), 780 flops for 12 contexts, the pl
 from a flop, a latency of 10 edges and 2 per further step, clearing on reset and on
 register writes, shares on a 64-byte boundary and without a continuation, a read behind the
 cursor, PRP lists, and the goal name ``bench_min_inorder_rate_pct``.
+
+Release 2.0's trial synthesis and layout measured less than the review's figures: 50,208
+cells, a core of 292.950 by 183.060 um (53,627 um2) and a die of 297.270 by 187.380 um, with
+15.07 and 15.09 um at the ends of the macro row (run records, Release 2.0).
