@@ -216,6 +216,16 @@ router's marker count, and area is the standard-cell area.
      - 0
      - 0
      - 9,706.2 (sign-off's cell area)
+   * - Run 2.0-F2, clean clone, ``--record`` (see release-2.0.rst)
+     - 32ae265
+     - ``make signoff``, SIGNOFF PASS, own checks 9 of 9 (sign-off slack); final DEF equal
+       to 2.0-F1's
+     - +33.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,706.2 (sign-off's cell area)
 
 Records
 -------
@@ -261,7 +271,8 @@ wrote the records (release 1.0 to 1.2); head builds release 2.0 only.
   ``scripts/group_paths.py`` and copied by ``make r11-records``.
 - signoff.csv: the sign-off figures of release 1.0's steppings, written on R1, of release
   1.1's, written on R3 and R3b and written again unchanged on R4 and R5, and of stepping C,
-  written on R5, by ``make signoff SIGNOFF_FLAGS=--record``.
+  written on R5, and of release 2.0's stepping A, written on run 2.0-F2, by ``make signoff
+  SIGNOFF_FLAGS=--record``.
 - release-2.0.rst: release 2.0's trial synthesis, outline, pins, placement, the in-order
-  figure on release 1.1's walker, the first full pass 2.0-F1, and the lock lines of the
+  figure on release 1.1's walker, the first full pass 2.0-F1 and run 2.0-F2, and the lock lines of the
   earlier releases' commits.

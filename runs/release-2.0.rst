@@ -180,6 +180,23 @@ later and change no layout) then ran the whole sign-off and the project's own ch
    * - SLVT
      - 0.00% of 64,894 standard cells
 
+Run 2.0-F2
+----------
+
+The one failure of run 2.0-F1 calls for the figures to be recorded. Run 2.0-F2 made them
+from a clean clone of commit 32ae265 beside the locked limits, with ``build/`` linked to an
+empty folder under /var/cache: ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` rebuilt
+synthesis, the layout, the spares, the final layout, its GDS and views, and ran the sign-off
+and the own checks, in 26 min 32 s. It ended::
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lufira_hmr_2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   every check passed: 9 of 9
+
+Its final DEF equals run 2.0-F1's byte for byte (SHA-256 bdd4310049ea2c85...), so every
+figure above is that of both runs, and ``runs/signoff.csv`` now holds release 2.0's 17
+figures.
+
 No RTL change was called for: timing, drop and the function checks pass, and the worst
 paths are those of release 1.1. The RTL of commit 6b8a0ac is therefore release 2.0's RTL
 freeze, with 50,208 synthesized cells, a core of 292.950 x 183.060 um and a die of

@@ -64,6 +64,23 @@ lufira_hmr_11_c,setup_slack_ns,0.019406
 lufira_hmr_11_c,synth_cells,47725
 lufira_hmr_11_c,timed_endpoints,52678
 lufira_hmr_11_c,wire_length_um,1.00143e+06
+lufira_hmr_2,bench_cpld_rate_pct,100
+lufira_hmr_2,bench_crossing_step_cycles,2
+lufira_hmr_2,bench_inorder_rate_pct,100
+lufira_hmr_2,bench_read_latency_cycles,10
+lufira_hmr_2,bench_segment_step_cycles,2
+lufira_hmr_2,cell_area_um2,9706.15
+lufira_hmr_2,core_area_um2,53627.4
+lufira_hmr_2,die_area_um2,55702.5
+lufira_hmr_2,excepted_endpoints,0
+lufira_hmr_2,exceptions,2
+lufira_hmr_2,hold_slack_ns,0.012008
+lufira_hmr_2,period_ns,1
+lufira_hmr_2,power_mw,169.21
+lufira_hmr_2,setup_slack_ns,0.033524
+lufira_hmr_2,synth_cells,50208
+lufira_hmr_2,timed_endpoints,56054
+lufira_hmr_2,wire_length_um,990474
 lufira_hmr_b,bench_cpld_rate_pct,100
 lufira_hmr_b,bench_read_latency_cycles,10
 lufira_hmr_b,bench_segment_step_cycles,2

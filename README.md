@@ -4,8 +4,10 @@
 one clean build, run R5 of commit bf287ee, and the release commit is 6d4030a. **Release 2.0
 is in progress**: a derivative with a stored end per list context, on the outline that 52%
 starting utilization gives its larger netlist. Its first full pass to GDS, run 2.0-F1, gave
-every sign-off check a pass but the run record, which had no figures of release 2.0 yet, and
-its RTL is frozen. Its stepping B and its release are still to come.
+every sign-off check a pass but the run record, which had no figures of release 2.0 yet.
+Run 2.0-F2, a clean build of commit 32ae265 with `--record`, then gave SIGNOFF PASS at
+stepping A with every own check passing, and wrote the record. Its RTL is frozen. Its
+stepping B and its release are still to come.
 
 Lufira-HMR is the NVMe host-memory responder of a PCIe 5.0 storage exerciser: one flat
 ASAP7 block that answers the SSD's memory reads and writes from on-chip banks, walks PRP
@@ -27,12 +29,14 @@ RX pins are on the west edge and TX pins on the east edge.
 ## Release 2.0 targets
 
 Run 2.0-F1 is `make signoff THREADS=8` on the build of commit ba4a687 (its layout from
-commit 6b8a0ac's RTL, unchanged since), recorded in `runs/release-2.0.rst`. Times are
-sign-off's, setup at SS and hold at the worst of SS and FF, functional mode.
+commit 6b8a0ac's RTL, unchanged since), and run 2.0-F2 `make signoff SIGNOFF_FLAGS=--record
+THREADS=8` on a clean clone of commit 32ae265, both recorded in `runs/release-2.0.rst`. The
+two routed final DEFs are equal byte for byte, so every figure below is that of both runs.
+Times are sign-off's, setup at SS and hold at the worst of SS and FF, functional mode.
 
-| Target | Specification | Stepping A, 1.000 ns, run 2.0-F1 |
+| Target | Specification | Stepping A, 1.000 ns, runs 2.0-F1 and 2.0-F2 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL on `record` alone (no row of release 2.0 in `runs/signoff.csv` yet); 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
+| Sign-off | SIGNOFF PASS | 2.0-F2: PASS, 28 passed, record written; 2.0-F1: FAIL on `record` alone (no row of release 2.0 in `runs/signoff.csv` yet), 28 passed; not applicable in both: frozen, antenna, rebuilt, levels, faults |
 | Setup WNS at SS | >= 0 | +33.5 ps |
 | Hold WNS at SS, FF | >= 0 | +42.0 ps, +12.0 ps |
 | Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 |
@@ -94,15 +98,22 @@ in 26 min on the build of commit ba4a687. Its failures by class:
 | Timing | `corners`, `parasitics`, `slack`, `clocks`, `electrical`, `sdc`, `constrained`, `exceptions` | Pass |
 | Own checks | final-equivalence, scan shift, reset four-state, SLVT share, floorplan, clock report, views, pin order | Pass, 8 of 8 |
 
+Run 2.0-F2 repeated the whole of it from a clean clone of commit 32ae265 beside the locked
+limits, with `build/` linked to an empty folder and `SIGNOFF_FLAGS=--record`: synthesis,
+layout, sign-off and own checks took 26 min 32 s, sign-off gave SIGNOFF PASS (28 passed,
+`lock` compared, `record` written with 17 figures), and all 9 rows of the own table passed.
+Its final DEF equals run 2.0-F1's byte for byte (SHA-256 bdd43100...).
+
 Closed in release 2.0: the specification of the stored end and the review rows G1 to G8,
 the walk model with the stored end (`make model`), the RTL and bench with every G case, the
 in-order figure at 100 and below 100 on release 1.1's walker, mutants and coverage in CI,
 the trial synthesis count, the committed outline, placed timing before routing (+22.3 ps at
-SS with ideal clocks), the first full pass, and the RTL freeze.
+SS with ideal clocks), the first full pass, the record of its figures in
+`runs/signoff.csv`, and the RTL freeze.
 
-Open in release 2.0: the `record` line of sign-off, which needs a run with `--record` and
-its `runs/signoff.csv` committed; the die goal, which enters release 2.0's limits from the
-RTL freeze below; stepping B at 0.962 ns; the release runs (`--release`). The weak points of
+Open in release 2.0: the die goal, which enters release 2.0's limits from the RTL freeze
+below; a sign-off run that compares the record; stepping B at 0.962 ns; the release runs
+(`--release`). The weak points of
 release 1.2 that concern the same logic stand: sign-off's comparison of the RTL with the
 netlist rests 91 of its 40,888 compare points (list walker registers) on 20,000 random
 cycles and compares with `scan_en` held low; macro paths, macro power and the static drop
@@ -221,5 +232,5 @@ and Debian's `rumur` runs the protocol models (`make model`).
 `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` from the run.
 `build/` must be a link to a folder outside the checkout (for example under /var/cache).
 Run the sign-off in a checkout beside the locked limits, so that its `lock` line compares
-them. Run 2.0-F1's `make signoff` took 26 min on 8 threads on a built layout; the layout
-from synthesis to the final views takes about 10 min.
+them. Run 2.0-F1's `make signoff` took 26 min on 8 threads on a built layout, and run
+2.0-F2's 26 min 32 s from a clean clone, synthesis and layout included.
