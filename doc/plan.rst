@@ -751,7 +751,10 @@ Band and small macros
 ~~~~~~~~~~~~~~~~~~~~~
 
 The logic band under the row is 96.3 um high (99.0 um in release 2.0) and carries the
-west-to-east pipeline. The four
+west-to-east pipeline. No unit is held in a region: the timing-driven placer sets the walker
+between the classifier and the west LIST channel, under SQ's east pair, and in release 2.0
+the stored ends stand among its registers. A placement that held the walker under the LIST
+macros missed timing by 44.1 ps (runs record Release 2.0, Where the walker stands). The four
 ``fakeregfile_128x64`` macros (8.36 x 33.6 um) stand on the south edge in two facing pairs
 under the completion builder, 24 um off the east edge of the core (x 212.8 to 266.7 um, and
 x 217.2 to 271.1 um in release 2.0), so that the TX pins beside them still reach the band. Their reader and writer, the tag

@@ -98,7 +98,31 @@ They are release 1.1's worst groups: the walker's line and entry registers into
 hit, share, pass and cross registers. No new path of the stored end is among them, since
 its select feeds the walk issue stage from flops (timed on the synthesized netlist with
 ideal clocks and no wires, the worst stored-end path, from the resolve registers into
-``a_end_valid_q``, had +147 ps). Global routing for the congestion estimate found no tile over capacity.
+``a_end_valid_q``, had +147 ps). Global routing for the congestion estimate found no tile
+over capacity.
+
+Where the walker stands
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan puts the stored ends with the walker in the band under the LIST macros (x 105.0 to
+192.3 um). The timing-driven placer, which no region holds, put the walker's named cells
+(its registers, 2,447 cells) at x 58.9 to 113.2 um (10th to 90th percentile, median 77.0 um)
+in the final layout, between the classifier and the west LIST channel, and the 780
+stored-end flops with them at x 65.4 to 81.6 um (median 73.7 um). The stored ends therefore
+stand with the walker, but the walker stands west of the LIST macros, under SQ's east pair,
+as in release 1.1, whose flow held no unit in a region either.
+
+One placement run held the walker's 2,447 named cells in a region of the band under the
+LIST macros, x 100.0 to 197.3 um, with the rest of the flow unchanged (outside the
+repository, on the same netlist). The placed design then missed timing::
+
+   worst slack max -44.1
+   tns max -337.2
+   -44.1     23    659.5     80.5  u_list_bank  u_front.u_list_walker  u_list_bank.g_word[2].u_sram.g_wide.u_macro/rd_out[69] -> u_front.u_list_walker.b_hit_low_q$_SDFFE_PP0P_/D
+
+against +22.3 ps without the region: the LIST outputs' wires grew from about 20 to 80 ps,
+and 10 TX-ready paths into the completion builder failed as well. The layout therefore
+keeps the placer's choice, and the plan's position of the walker stands as a deviation.
 
 First full pass, run 2.0-F1
 ---------------------------

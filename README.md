@@ -119,7 +119,11 @@ netlist rests 91 of its 40,888 compare points (list walker registers) on 20,000 
 cycles and compares with `scan_en` held low; macro paths, macro power and the static drop
 are estimates on typical-only views; the walk model is small (two contexts, a three-line
 list, `doc/plan.rst`, Walk model). Three mutants of a second draw (`--seed 3`) survived, two
-of them in the stored end's value while its valid bit is clear, which nothing reads.
+of them in the stored end's value while its valid bit is clear, which nothing reads. The
+stored ends stand with the walker's registers, but the placer puts the walker at x 59 to
+113 um, west of the LIST macros (x 105 to 192 um) where the plan puts it; a placement that
+held it under them missed timing by 44.1 ps (`runs/release-2.0.rst`, Where the walker
+stands).
 
 ## Changes in release 2.0
 
