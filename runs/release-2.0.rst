@@ -226,6 +226,28 @@ paths are those of release 1.1. The RTL of commit 6b8a0ac is therefore release 2
 freeze, with 50,208 synthesized cells, a core of 292.950 x 183.060 um and a die of
 297.270 x 187.380 um (55,702 um2).
 
+Bench, mutants and coverage
+---------------------------
+
+On commit 6b8a0ac's walker with commit ba4a687's bench, ``signoff run --only
+design,bench,mutants,coverage`` passed: 12 runs, ``cpld_rate_pct`` 100,
+``read_latency_cycles`` 10, ``segment_step_cycles`` 2, ``crossing_step_cycles`` 2,
+``inorder_rate_pct`` 100, 0.72 s of simulation in all. Sign-off's draw of mutants was caught
+in full (30 of 30, and 20 of 20 in control logic). Coverage reached 100% of lines (1,267) and
+98.6% of branches (425 of 431); the six branches left are the walker's defaults for a context
+number of 12 or more, which 12 contexts never reach (design review, D5).
+
+Two further draws were run while the bench was written, outside CI. Their first survivors
+were answered by tests (a long block in the random stress, reads of disabled contexts, CQ and
+register decode bits in the windows run); then ``--seed 2`` was caught in full and ``--seed
+3`` left 3 of 30: ``run_fits`` of slot 2 stuck at 1, which none of the 750 systematic run
+reads tells apart and which looks redundant, and two mutants of the stored end's value (its
+reset value, and its value on a cursor reset) that change it only while its valid bit is
+clear, when nothing reads it. The bench's stored-end cases were also run against five wrong
+copies of the reference model (end cleared on a failed walk, kept on a hit, set on the wrap,
+kept through a register write, taken from another context's walk) and one with no stored
+end, and the walker run failed on each.
+
 In-order figure on release 1.1's walker
 ---------------------------------------
 

@@ -42,7 +42,7 @@ Times are sign-off's, setup at SS and hold at the worst of SS and FF, functional
 | Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 |
 | In-order rate | 100 (`bench_min_inorder_rate_pct`) | `inorder_rate_pct` = 100 (68.1 on release 1.1's walker) |
 | Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing step |
-| Cells | 51,500 planned, at most 103,000 | 50,208 synthesized (49,975 without buffers and ties) |
+| Cells | planned at 51,500, corrected to the trial synthesis's count; at most 103,000 (limits) | 50,208 synthesized (49,975 without buffers and ties) |
 | Outline, utilization | 52%, about 1.6:1 | core 292.950 x 183.060 um, 51.92% (52.02% with spares), aspect 1.600 |
 | Die area | set at RTL freeze | 55,702 um2 (297.270 x 187.380 um) |
 | SLVT share | <= 25% of cells | 0% |
@@ -113,8 +113,7 @@ SS with ideal clocks), the first full pass, the record of its figures in
 
 Open in release 2.0: the die goal, which enters release 2.0's limits from the RTL freeze
 below; a sign-off run that compares the record; stepping B at 0.962 ns; the release runs
-(`--release`). The weak points of
-release 1.2 that concern the same logic stand: sign-off's comparison of the RTL with the
+(`--release`). The weak points of release 1.2 that concern the same logic stand: sign-off's comparison of the RTL with the
 netlist rests 91 of its 40,888 compare points (list walker registers) on 20,000 random
 cycles and compares with `scan_en` held low; macro paths, macro power and the static drop
 are estimates on typical-only views; the walk model is small (two contexts, a three-line
