@@ -1355,6 +1355,10 @@ its first step and the run keeps one beat per cycle, so the figure is 100. The s
 goal ``bench_min_inorder_rate_pct``, the lowest figure over the bench runs that print it,
 must be at least 100, beside ``cpld_rate_pct``.
 
+The bench's in-order run reads 16 lines of four entries for each of the 12 contexts, 768
+reads. It prints 100 on release 2.0, and 68.1 on release 1.1's walker, a little above 4/6
+because each context's first line costs no further step (run records, Release 2.0).
+
 Scan
 ----
 
