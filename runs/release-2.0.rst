@@ -221,6 +221,13 @@ Its final DEF equals run 2.0-F1's byte for byte (SHA-256 bdd4310049ea2c85...), s
 figure above is that of both runs, and ``runs/signoff.csv`` now holds release 2.0's 17
 figures.
 
+Run 2.0-F3, ``make signoff THREADS=8`` on run 2.0-F1's build at commit 0338b6c (the record
+and documents added), compared the record::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   every check passed: 9 of 9
+
 No RTL change was called for: timing, drop and the function checks pass, and the worst
 paths are those of release 1.1. The RTL of commit 6b8a0ac is therefore release 2.0's RTL
 freeze, with 50,208 synthesized cells, a core of 292.950 x 183.060 um and a die of

@@ -6,7 +6,8 @@ is in progress**: a derivative with a stored end per list context, on the outlin
 starting utilization gives its larger netlist. Its first full pass to GDS, run 2.0-F1, gave
 every sign-off check a pass but the run record, which had no figures of release 2.0 yet.
 Run 2.0-F2, a clean build of commit 32ae265 with `--record`, then gave SIGNOFF PASS at
-stepping A with every own check passing, and wrote the record. Its RTL is frozen. Its
+stepping A with every own check passing, and wrote the record, and run 2.0-F3 on commit
+0338b6c gave SIGNOFF PASS with the record compared. Its RTL is frozen. Its
 stepping B and its release are still to come.
 
 Lufira-HMR is the NVMe host-memory responder of a PCIe 5.0 storage exerciser: one flat
@@ -36,7 +37,7 @@ Times are sign-off's, setup at SS and hold at the worst of SS and FF, functional
 
 | Target | Specification | Stepping A, 1.000 ns, runs 2.0-F1 and 2.0-F2 |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | 2.0-F2: PASS, 28 passed, record written; 2.0-F1: FAIL on `record` alone (no row of release 2.0 in `runs/signoff.csv` yet), 28 passed; not applicable in both: frozen, antenna, rebuilt, levels, faults |
+| Sign-off | SIGNOFF PASS | 2.0-F3: PASS, 29 passed, `record` 19 of 19 compared; 2.0-F2: PASS, 28 passed, record written; 2.0-F1: FAIL on `record` alone (no row of release 2.0 in `runs/signoff.csv` yet), 28 passed; not applicable in both: frozen, antenna, rebuilt, levels, faults |
 | Setup WNS at SS | >= 0 | +33.5 ps |
 | Hold WNS at SS, FF | >= 0 | +42.0 ps, +12.0 ps |
 | Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 |
@@ -102,18 +103,20 @@ Run 2.0-F2 repeated the whole of it from a clean clone of commit 32ae265 beside 
 limits, with `build/` linked to an empty folder and `SIGNOFF_FLAGS=--record`: synthesis,
 layout, sign-off and own checks took 26 min 32 s, sign-off gave SIGNOFF PASS (28 passed,
 `lock` compared, `record` written with 17 figures), and all 9 rows of the own table passed.
-Its final DEF equals run 2.0-F1's byte for byte (SHA-256 bdd43100...).
+Its final DEF equals run 2.0-F1's byte for byte (SHA-256 bdd43100...). Run 2.0-F3, `make
+signoff THREADS=8` on run 2.0-F1's build at commit 0338b6c, which adds the record and
+documents, gave SIGNOFF PASS (29 passed, `record` 19 of 19 compared) and 9 of 9 own checks
+in 26 min 22 s.
 
 Closed in release 2.0: the specification of the stored end and the review rows G1 to G8,
 the walk model with the stored end (`make model`), the RTL and bench with every G case, the
 in-order figure at 100 and below 100 on release 1.1's walker, mutants and coverage in CI,
 the trial synthesis count, the committed outline, placed timing before routing (+22.3 ps at
 SS with ideal clocks), the first full pass, the record of its figures in
-`runs/signoff.csv`, and the RTL freeze.
+`runs/signoff.csv` and a run that compares it, and the RTL freeze.
 
 Open in release 2.0: the die goal, which enters release 2.0's limits from the RTL freeze
-below; a sign-off run that compares the record; stepping B at 0.962 ns; the release runs
-(`--release`). The weak points of release 1.2 that concern the same logic stand: sign-off's comparison of the RTL with the
+below; stepping B at 0.962 ns; the release runs (`--release`). The weak points of release 1.2 that concern the same logic stand: sign-off's comparison of the RTL with the
 netlist rests 91 of its 40,888 compare points (list walker registers) on 20,000 random
 cycles and compares with `scan_en` held low; macro paths, macro power and the static drop
 are estimates on typical-only views; the walk model is small (two contexts, a three-line
