@@ -216,19 +216,19 @@ router's marker count, and area is the standard-cell area.
      - 0
      - 0
      - 9,706.2 (sign-off's cell area)
-   * - Run 2.0-F3, record compared (see release-2.0.rst)
-     - 0338b6c
-     - ``make signoff`` on 2.0-F1's build, SIGNOFF PASS (29 passed), own checks 9 of 9
+   * - Run 2.0-F2, clean clone, ``--record`` (see release-2.0.rst)
+     - 32ae265
+     - ``make signoff``, SIGNOFF PASS, own checks 9 of 9 (sign-off slack); final DEF equal
+       to 2.0-F1's
      - +33.5
      - 0
      - +12.0
      - 0
      - 0
      - 9,706.2 (sign-off's cell area)
-   * - Run 2.0-F2, clean clone, ``--record`` (see release-2.0.rst)
-     - 32ae265
-     - ``make signoff``, SIGNOFF PASS, own checks 9 of 9 (sign-off slack); final DEF equal
-       to 2.0-F1's
+   * - Run 2.0-F3, record compared (see release-2.0.rst)
+     - 0338b6c
+     - ``make signoff`` on 2.0-F1's build, SIGNOFF PASS (29 passed), own checks 9 of 9
      - +33.5
      - 0
      - +12.0
