@@ -8,7 +8,8 @@ R17 in the revised plan. C1 and C2 record two architectural changes made while f
 with their reasons, and C3 records a restriction of the completion bank. D1 to D5 and W1 to
 W3 were found in the change of release 1.1. E1 to E4 were found in a stored-end change that
 was reviewed and not made in release 1.2, and G1 to G8 in the plan of release 2.0, which
-makes that change on an outline of its own. A bench run is named by its ``+test`` plusarg,
+makes that change on an outline of its own. H1 to H3 were found in a hardware rule for LIST
+rewrites that was reviewed and not made. A bench run is named by its ``+test`` plusarg,
 followed by the case inside it. The bench checks every beat against the reference model
 (tb/hmr_reference.sv), and the protocol models in model/ run with ``make model``.
 
@@ -689,7 +690,12 @@ The bench run ``latency,inorder`` runs the test ``latency`` and then the in-orde
      - A LIST-window write or preload to a context's list must be followed by a register
        write to that context before its next read, or that read's result is undefined.
        Clearing the stored end on a LIST write would not do, because a rewrite can change
-       the payload lines of the entries that the cursor's P already counts.
+       the payload lines of the entries that the cursor's P already counts. Resetting every
+       context on each LIST write was not adopted either (H2 and H3). It would make the
+       results of a context with overlapping list entries depend on issue timing after an
+       unrelated LIST write, and with twelve contexts deep in 4 KB PRP pages each LIST
+       write would cost about 770 cycles without a CplD beat. The exerciser's normal order,
+       the new list and then the context's registers, meets the rule at no cost.
      - The ordering table (Lufira-HMR interface, Ordering and shared resources). Bench run
        walker, case g6: the rewrite, a register write, then the read at 0x1124, which gets
        line 0x25 as the reference model gives.
@@ -720,3 +726,73 @@ cursor, PRP lists, and the goal name ``bench_min_inorder_rate_pct``.
 Release 2.0's trial synthesis and layout measured less than the review's figures: 50,208
 cells, a core of 292.950 by 183.060 um (53,627 um2) and a die of 297.270 by 187.380 um, with
 15.07 and 15.09 um at the ends of the macro row (run records, Release 2.0).
+
+Review of a hardware rule for LIST rewrites (not adopted)
+---------------------------------------------------------
+
+A change was reviewed that would keep G6's rule in hardware, as a metal-only ECO on the
+spare cells of both of release 2.0's steppings. Every LIST-bank write, from an MWr to the
+LIST window or a preload, would reset the cursor and stored end of all 12 contexts, as a
+register write to each context does. The review read the requirements, the plan, release
+2.0's specification and its RTL, and H1 was checked again by reading the RTL. H2 and H3
+stopped the change, so it is not made and G6 stays a rule of the ordering table (Lufira-HMR
+interface, Ordering and shared resources).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - A preload of a line of context A's list waits in the classifier's write register
+       behind a partial-word write that is being merged, while a read of A accepted before
+       the preload waits in the walker queue behind a long walk of context B. The reset
+       pulses once, and the read then walks from the head. Had its step read the LIST bank
+       before the preload was written, it would leave a cursor formed from the old list for
+       the reads of A that follow the preload.
+     - No fault
+     - None needed. A walk step, first or continuing, issues only with ``list_grant``, which
+       the tag tracker raises for ``list_req`` only while ``write_pending[BANK_LIST]`` is 0
+       and no LIST-window chunk issues in that cycle. The write path forms
+       ``write_pending`` from its held beat (``held_valid``, ``held_bank``) and from the
+       classifier's write register (``wr_valid``, ``wr_bank``). The term therefore holds
+       from the edge at which the classifier takes the preload, through the merge ahead of
+       it and the hand-over, to the edge at which the line is written. The step of A's read
+       can be granted only after that edge, so it reads the new line. Preloads and
+       LIST-window MWr both reach that register with ``wr_bank`` at ``BANK_LIST``, so they
+       are ordered alike. Any later change to the reset or the write path must keep this
+       term.
+     - None for the reset, since the change is not made. The pending term is covered in
+       release 2.0 by bench run ordering, a LIST write then the walk that reads it (R3).
+   * - H2
+     - Context B's list holds two entries for the same host range, 0x2000 to 0x203F, on
+       lines M0 and M1, so reads of 0x2000 return payload lines 0x40, 0x41 and 0x40 in
+       turn. A preload of a line of A's list arrives while a read of B waits in the walker
+       queue. Whether that read issues before or after the reset decides which line it
+       returns, and which line the next read of B returns. In release 2.0 a write to A's
+       list never changes B's results.
+     - Serious
+     - Not adopted. A reset of every context would make the results of any context whose
+       list has overlapping entries, or returns to a line it has passed, depend on issue
+       timing after an unrelated LIST write.
+     - None, since the change is not made.
+   * - H3
+     - Twelve contexts read in order through 4 KB PRP pages, each cursor about 32 lines
+       past its head. One preload line for a new command resets all twelve, and the next
+       read of each takes about 32 further steps (64 cycles), one walk at a time, so about
+       770 cycles pass without a CplD beat. An exerciser that writes one list line per 770
+       data beats loses about half its rate.
+     - Serious
+     - Not adopted. The exerciser's normal order, the new list and then the context's
+       registers, already meets G6 at no cost, so the rule stays with software.
+     - None, since the change is not made.
+
+The same review found sound the walker's clear of in-flight cursor writes on a reset
+(continue steps, reads dropped from walk issue and G3's forwarded cursor), a read one cycle
+after a LIST write that the write path does not hold, and the spare-cell count, since the
+twelve ORs and their decode fit in three or four spare clusters with no flop or scan change.
+The spare cells stay free for a later change.

@@ -1224,6 +1224,12 @@ resource.
        can read, from ``LIST_HEAD`` through its chained segments or pages. Release 1.x did
        not state this rule. Its walks read the new line, but a cursor that stood past the
        changed line kept a P counted from the old entries.
+       The block does not reset the cursors on a LIST write by itself, because that would
+       make the lines returned for a context with overlapping entries depend on issue
+       timing after an unrelated LIST write, and with twelve contexts deep in 4 KB PRP
+       pages each LIST write would cost about 770 cycles without a CplD beat (Lufira-HMR
+       design review, H2 and H3). Write the new list and then the context's registers,
+       which meets the rule at no cost.
    * - Data read, then LIST write to a line its walk reads
      - The order is free, and so is the result of the read. Do not change a list while
        reads of it are in flight if you check their data.

@@ -331,7 +331,8 @@ A LIST write changes no cursor or stored end. The interface requires a register 
 context between a change of its list and its next read (Lufira-HMR interface, Ordering and
 shared resources, and design review, G6), because a rewrite can change the payload lines of
 the entries that the cursor's P already counts, and clearing the end alone would leave that
-P in place.
+P in place. A reset of every context on each LIST write was reviewed and not adopted (design
+review, H2 and H3).
 
 Bank issue and tag ring
 ~~~~~~~~~~~~~~~~~~~~~~~
