@@ -137,13 +137,16 @@ mutant-proofs-bad:
 	done; \
 	echo "the mutant proofs rejected both changed walkers, as expected"
 
-# Sign-off of both steppings: each whole sign-off run on its final layout and the project's own
-# checks, the final netlist's equivalence with the synthesized one, and the hand-off views
+# Sign-off of the three steppings: each whole sign-off run on its final layout and the
+# project's own checks, the final netlist's equivalence with the synthesized one, and the
+# hand-off views
 # Every check runs even when an earlier one fails, and the table at the end gives each verdict.
 # Only SIGNOFF PASS passes, since OPEN means that misses are still listed as pending.
 SIGNOFF_B := signoff/lufira_hmr_2_b.toml
+SIGNOFF_C := signoff/lufira_hmr_2_c.toml
 SIGNOFF_OUT := $(BUILD)/signoff/full
 SIGNOFF_B_OUT := $(BUILD)/signoff/full-b
+SIGNOFF_C_OUT := $(BUILD)/signoff/full-c
 SIGNOFF_LOGS := $(BUILD)/signoff/own
 FINAL_NETLIST := $(FINAL_DIR)/6_final.v
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run, to be committed
@@ -168,6 +171,16 @@ signoff_command.B.check_floorplan = $(MAKE) --no-print-directory check_floorplan
 signoff_command.B.clock-report = $(final_make) clock-report-b
 signoff_command.B.views = $(final_make) check_views STEPPING=B
 signoff_command.B.pin-order = $(MAKE) --no-print-directory pin-order-check PIN_ORDER_DEF=$(ECO_FINAL)/6_final.def
+signoff_checks.C := eco-c-equivalence signoff scan_shift reset_xcheck vt_share check_floorplan clock-report views pin-order
+signoff_command.C.eco-c-equivalence = $(MAKE) --no-print-directory eco-c-equivalence
+signoff_command.C.signoff = flock $(BUILD)/signoff.lock signoff run $(SIGNOFF_C) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_C_OUT)
+signoff_command.C.scan_shift = $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(ECO_C_NETLIST) CHECKS_DIR=$(BUILD)/checks/C
+signoff_command.C.reset_xcheck = $(MAKE) --no-print-directory reset_xcheck CHECKS_DIR=$(BUILD)/checks/C
+signoff_command.C.vt_share = $(MAKE) --no-print-directory vt_share VT_NETLIST=$(ECO_C_NETLIST)
+signoff_command.C.check_floorplan = $(MAKE) --no-print-directory check_floorplan FLOORPLAN_DEF=$(ECO_C_FINAL)/6_final.def
+signoff_command.C.clock-report = $(final_make) clock-report-c
+signoff_command.C.views = $(final_make) check_views STEPPING=C
+signoff_command.C.pin-order = $(MAKE) --no-print-directory pin-order-check PIN_ORDER_DEF=$(ECO_C_FINAL)/6_final.def
 
 # Run one check of a stepping into its log and note its verdict
 # The sign-off command exits 0 on OPEN as well, so its verdict comes from its last line. The
@@ -206,18 +219,21 @@ if [ $$failed -gt 0 ]; then echo "$$failed of $$total checks did not pass"; exit
 echo "every check passed: $$total of $$total"
 endef
 
-# release 2.0 from a clean checkout: synthesis, the layout to its routed views, the spare
-# cells, stepping A's final layout, stepping B's ECO rounds on it, both steppings' GDS and
-# views, then every check of stepping A and of stepping B
-.PHONY: signoff-a signoff-b
+# release 2.1 from a clean checkout: synthesis, the layout to its routed views, the spare
+# cells, stepping A's final layout, stepping B's ECO rounds on it, stepping C's rounds on
+# stepping B's, the three steppings' GDS and views, then every check of each stepping
+.PHONY: signoff-a signoff-b signoff-c
 signoff: final-views
-	$(call run_signoff,A B)
+	$(call run_signoff,A B C)
 
 signoff-a: final-views
 	$(call run_signoff,A)
 
 signoff-b: final-views
 	$(call run_signoff,B)
+
+signoff-c: final-views
+	$(call run_signoff,C)
 
 # The worst setup paths of the last sign-off run, timed at SS on sign-off's own
 # extraction and grouped by cause: make worst-paths [SIGNOFF_RUN=build/signoff/full]

@@ -1,7 +1,8 @@
-# Lufira-HMR timing ECO of stepping B, one round
-# Round 1 starts from stepping A's routed final database, spares included, and each later round
-# from the round before it. Every round is counted against stepping A's own cells, so that the
-# cells touched over all rounds together stay within the specification's 5%.
+# Lufira-HMR timing ECO of steppings B and C, one round
+# Stepping B's round 1 starts from stepping A's routed final database, spares included,
+# stepping C's round 1 from stepping B's last round, and each later round from the round before
+# it. Every round is counted against stepping A's own cells, so that the cells touched over
+# stepping B's and C's rounds together stay within the specification's 5%.
 
 source [file join [file dirname [info script]] scenes.tcl]
 set_thread_count $thread_count
@@ -12,7 +13,7 @@ set start_dir [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "build
 set eco_dir [expr {[info exists ::env(ECO_RESULTS)] ? $::env(ECO_RESULTS) : "build/eco/round1"}]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set base_record [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : ""}]
-set func_sdc [dict get {B constraints/lufira_hmr_func_b.sdc} $stepping]
+set func_sdc [dict get {B constraints/lufira_hmr_func_b.sdc C constraints/lufira_hmr_func_c.sdc} $stepping]
 set mode_sdcs [list func $func_sdc shift constraints/lufira_hmr_shift.sdc]
 set fill_cells [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag }]]
 
@@ -27,8 +28,27 @@ set fill_cells [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FIL
 # took back every larger cell and buffer that it tried on the hit-register chains, and
 # resized two cells elsewhere. Round 2 therefore offers SLVT as well, with sizing first, on the
 # paths still under the margin.
+# Stepping B timed at 0.926 ns on its sign-off extraction misses on 60 endpoints, by 23.5 ps at
+# worst (runs/release-2.1-start-paths-c.txt): the LIST macro output through AND-OR priority
+# chains into the walker's hit registers, through carry chains into b_candidate_q and
+# b_next_line_q, the carry chains into cursor_lines_q and b_candidate_q, and the builder's
+# consumed-credit compare into the TX slice gates. Each is a chain of 13 to 27 gates with no
+# wire over 21 ps, and 231 of the 408 gates on them are LVT x1 and 103 LVT x2, so each stage
+# gains from a larger cell and buffers gain little. The clock tree and the macro are frozen.
+# Round 1 of stepping C sizes within RVT and LVT only, and keeps SLVT for the groups that sizing
+# cannot close. The flow's extraction read stepping B 2 ps worse than sign-off's (+10.4 against
+# +12.5 ps), so its 10 ps margin should leave about 12 ps at sign-off.
+# Round 1 took the flow's worst slack only from -25.6 to -23.7 ps, with 68 cells: the repair
+# found that every further size step on the LIST macro's chains into b_run_ends_q and
+# b_hit_low_q gained less than it cost, since their gates are LVT already and a larger one
+# loads the gate before it. Round 2 therefore offers SLVT on the paths still under the margin,
+# with sizing first, as stepping B's round 2 did.
 set stepping_rounds {
   B {
+    1 {setup_margin 10 extra_vts {} sizing_first 1}
+    2 {setup_margin 10 extra_vts {SL} sizing_first 1}
+  }
+  C {
     1 {setup_margin 10 extra_vts {} sizing_first 1}
     2 {setup_margin 10 extra_vts {SL} sizing_first 1}
   }
@@ -40,8 +60,16 @@ if {![dict exists $round_settings $round]} {
 set setup_margin [dict get $round_settings $round setup_margin]
 set sizing_first [dict get $round_settings $round sizing_first]
 set extra_vts [dict get $round_settings $round extra_vts]
+
+# Read SLVT in every round of stepping C, since stepping B's last round holds SLVT cells,
+# and keep the flavours that the round does not offer out of the repair
+set loaded_vts $extra_vts
+if {$stepping eq "C" && "SL" ni $loaded_vts} {
+  lappend loaded_vts SL
+}
+set held_vts [lmap tag $loaded_vts { if {$tag in $extra_vts} continue else { set tag } }]
 set extra_lefs {}
-foreach tag $extra_vts {
+foreach tag $loaded_vts {
   set vt [dict get {SL SLVT L LVT R RVT} $tag]
   lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
   lappend extra_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -67,6 +95,9 @@ proc load_scenes_with_flavours {stage} {
     read_liberty $lib
   }
   set_dont_use $::dont_use_cells
+  foreach tag $::held_vts {
+    set_dont_use *_ASAP7_75t_$tag
+  }
   suppress_message STA 1556
   read_modes
   foreach mode [dict keys $::mode_sdcs] {
@@ -84,7 +115,7 @@ puts "stepping $stepping ECO round $round from $start_dir: setup margin $setup_m
 # Read the routed database and its extracted wires
 log_step "round $round: database from $start_dir"
 set results_dir $start_dir
-if {[llength $extra_vts]} {
+if {[llength $loaded_vts]} {
   load_scenes_with_flavours 6_final
 } else {
   load_scenes 6_final

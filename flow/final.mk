@@ -110,3 +110,8 @@ final-picture: $(FINAL_DIR)/6_final.def flow/picture.tcl
 .PHONY: final-eco
 final-eco: $(FINAL_LAYOUT) $(FINAL_LAYOUT_GDS)
 	$(final_make) eco
+
+# stepping C's ECO rounds on stepping B's last round, by the second make
+.PHONY: final-eco-c
+final-eco-c: $(FINAL_LAYOUT) $(FINAL_LAYOUT_GDS)
+	$(final_make) eco-c

@@ -1,13 +1,16 @@
 # Lufira-HMR hand-off views of the steppings
-# build/views/A holds stepping A's views, from the final layout at 1.000 ns, and build/views/B
-# stepping B's, from its last ECO round's at 0.962 ns.
+# build/views/A holds stepping A's views, from the final layout at 1.000 ns, build/views/B
+# stepping B's, from its last ECO round's at 0.962 ns, and build/views/C stepping C's, from its
+# last ECO round's at 0.926 ns.
 
 VIEWS_DIR := $(BUILD)/views
-STEPPINGS ?= A B
+STEPPINGS ?= A B C
 view_source.A := $(FLOW_DIR)
 view_source.B := $(ECO_FINAL)
 view_gds.A := $(FINAL_GDS)
 view_gds.B := $(ECO_GDS)
+view_source.C := $(ECO_C_FINAL)
+view_gds.C := $(ECO_C_GDS)
 
 view_dir = $(VIEWS_DIR)/$(1)
 view_sdc = $(VIEWS_DIR)/$(1)/timing_model.sdc
