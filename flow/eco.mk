@@ -170,15 +170,17 @@ eco-start-paths:
 	@echo "wrote $(ECO_START_PATHS)"
 
 # picture of stepping C's layout: stepping B's cells in the first colour, then each of stepping
-# C's rounds in its own
+# C's rounds in its own, a cell that an earlier list holds keeping that list's colour
 ECO_C_PICTURE := doc/images/release-2.1-c.png
 .PHONY: eco-c-picture
 eco-c-picture: $(ECO_C_FINAL)/6_final.def flow/picture_eco.tcl
 	mkdir -p $(ECO_C_DIR)
-	$(foreach round,$(eco_rounds.B),grep -hv '^#\|^instance,' $(call eco_round_dir,B,$(round))/reports/6_eco_cells.csv \
-	  | cut -d, -f1;) true | sort -u > $(ECO_C_DIR)/cells_b.txt
+	grep -hv '^#\|^instance,' $(foreach round,$(eco_rounds.B),$(call eco_round_dir,B,$(round))/reports/6_eco_cells.csv) \
+	  | cut -d, -f1 | sort -u > $(ECO_C_DIR)/cells_b.txt
+	cp $(ECO_C_DIR)/cells_b.txt $(ECO_C_DIR)/cells_shown.txt
 	$(foreach round,$(eco_rounds.C),grep -hv '^#\|^instance,' $(call eco_round_dir,C,$(round))/reports/6_eco_cells.csv \
-	  | cut -d, -f1 | sort -u | comm -23 - $(ECO_C_DIR)/cells_b.txt > $(ECO_C_DIR)/cells_round$(round).txt &&) true
+	  | cut -d, -f1 | sort -u | comm -23 - $(ECO_C_DIR)/cells_shown.txt > $(ECO_C_DIR)/cells_round$(round).txt && \
+	  sort -u -o $(ECO_C_DIR)/cells_shown.txt $(ECO_C_DIR)/cells_shown.txt $(ECO_C_DIR)/cells_round$(round).txt &&) true
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(ECO_C_PICTURE) PICTURE_WIDTH=1200 \
 	  PICTURE_LISTS="$(ECO_C_DIR)/cells_b.txt $(foreach round,$(eco_rounds.C),$(ECO_C_DIR)/cells_round$(round).txt)" \
 	  openroad -gui -no_splash -no_init flow/picture_eco.tcl
