@@ -514,9 +514,15 @@ and the entry's ``fails_late`` bit are not both set. A second step checks, in th
 top, that the tag tracker's ``rd_fail_chunk`` input is the output's only reader, and a second
 proof shows the tag tracker equal to a copy that reads ``rd_fail_chunk`` only under that
 condition (``tests/cases/mutants/tag_tracker_fail_chunk_mask.patch``). On commit 2b2b33b
-both proofs gave EQUIVALENT: the walker in RUN_WALKER_S s and the tag tracker in
-RUN_TRACKER_S s, one thread. So mutant 21 is equivalent at the ports, and no test can kill
-it. The proof treats X assignments in the RTL as 0 on both sides.
+both proofs gave EQUIVALENT on one thread, but that run's times were not kept. A new run of
+``make mutant-proofs`` on commit 23bde36, whose RTL, bench and proof files are 2b2b33b's,
+gave EQUIVALENT again: the walker in 1,202 s and the tag tracker in 5 s, 20 min 8 s in all,
+on one thread beside layout and sign-off runs of 8 threads, with
+``MUTANT_PROOF_TIMEOUT_S=3600``. A first run of the same commit under the same load, with the
+default limit of 1,200 s, stopped the walker's induction step at that limit and failed, so
+``tests/mutants/prove.py`` now allows 2,400 s by default. So mutant 21 is equivalent at the
+ports, and no test can kill it. The proof treats X assignments in the RTL as 0 on both
+sides.
 
 ``make mutant-proofs-bad`` runs the same proof on two walker mutants that the walker run
 kills (a stored end's valid bit held at 1, and a stored end bit held at 1): induction does

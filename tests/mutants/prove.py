@@ -12,7 +12,7 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 BMC_STEPS = int(os.environ.get("MUTANT_BMC_STEPS", "12"))
-TIMEOUT_S = int(os.environ.get("MUTANT_PROOF_TIMEOUT_S", "1200"))
+TIMEOUT_S = int(os.environ.get("MUTANT_PROOF_TIMEOUT_S", "2400"))
 
 
 def run_yosys(script_path, log_path):
