@@ -4,58 +4,69 @@ Lufira-HMR integration
 Lufira-HMR is the host memory that the SSD under test sees on one x16 port of the storage
 exerciser, taking its PCIe reads and writes on a 512-bit AXI4-Stream at the west edge and
 returning completions on a second stream at the east edge. It is one flat ASAP7 block with 18
-SRAM macros and one clock, ``core_clk``, at 1.000 ns in stepping A and 0.962 ns in stepping
-B, built with 12 list contexts.
+SRAM macros and one clock, ``core_clk``, at 1.000 ns in stepping A, 0.962 ns in stepping B
+and 0.926 ns in stepping C, built with 12 list contexts.
 
 What the block does at its ports is given in the Lufira-HMR interface, and how it is built in
 the Lufira-HMR design specification. This guide gives what you need to place and time the block
 in the chip.
 
-This guide describes release 2.0, steppings A and B. Release 2.0 has the ports, pin order,
-clocks, modes, reset and power grid plan of release 1.1, on a larger outline, so the pin
-positions, the supply straps and the routed figures differ. Where a figure below is release
-1.x's, it says so. Release 2.0's figures come from its closing run, 2.0-R1 (run records,
-Release 2.0), unless another run is named. Releases 1.0 to 1.2 are built from their own
-commits, whose guides describe them. Release 1.2's stepping C is not part of release 2.0.
+This guide describes release 2.0's design at steppings A and B, and stepping C, which release
+2.1 adds. Release 2.0 has the ports, pin order, clocks, modes, reset and power grid plan of
+release 1.1, on a larger outline, so the pin positions, the supply straps and the routed
+figures differ. Where a figure below is release 1.x's, it says so. The figures of steppings
+A and B come from release 2.0's closing run, 2.0-R1 (run records, Release 2.0), and those of
+stepping C from run 2.1-C2 (run records, Release 2.1), unless another run is named. Releases
+1.0 to 1.2 are built from their own commits, whose guides describe them. Release 1.2's
+stepping C was made on release 1.1's design and is not this one.
 
 Views
 -----
 
 Run ``make final-views`` in the block's checkout (``make signoff`` builds and checks them
 too). It writes stepping A's views, from the final layout with its spare cells, to
-``build/views/A/``, and stepping B's, from its last ECO round, to ``build/views/B/``, and reads
-each set back with its own check.
+``build/views/A/``, stepping B's, from its last ECO round, to ``build/views/B/``, and stepping
+C's, from its own last ECO round, to ``build/views/C/``, and reads each set back with its own
+check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 14 30 28 28
 
    * - View
      - Stepping A (``views/A/``)
      - Stepping B (``views/B/``)
+     - Stepping C (``views/C/``)
    * - LEF
      - Abstract with the outline, the signal pins and the supply straps, from stepping A's
        routed database.
      - The same, from the last ECO round's database. The build compares it with stepping
-       A's abstract and writes the result to ``views/lef_diff.txt``. Both abstracts are
+       A's abstract and writes the result to ``views/lef_diff.txt``. Every abstract is
        shipped.
+     - The same, from stepping C's last round, compared in the same file.
    * - Liberty
      - Timing models ``lufira_hmr_SS.lib`` (SS, 0.63 V, 100 C) and ``lufira_hmr_FF.lib`` (FF,
        0.77 V, 0 C), at ``core_clk`` = 1.000 ns.
      - The same two corners, at 0.962 ns, from stepping B's constraints and parasitics.
+     - The same two corners, at 0.926 ns, from stepping C's constraints and parasitics.
    * - Netlist
      - Routed Verilog netlist, scan chains and spare cells included.
      - The ECO netlist, which also uses SLVT cells.
+     - The ECO netlist of stepping C, with more SLVT cells.
    * - SDC
      - ``lufira_hmr.sdc`` (``func``, 1.000 ns) and ``lufira_hmr_shift.sdc`` (``shift``).
      - ``lufira_hmr.sdc`` (``func``, 0.962 ns) and ``lufira_hmr_shift.sdc`` (``shift``,
        unchanged).
+     - ``lufira_hmr.sdc`` (``func``, 0.926 ns) and ``lufira_hmr_shift.sdc`` (``shift``,
+       unchanged).
    * - SPEF
      - Parasitics of the routed block, from the final layout's extraction.
      - Parasitics of the ECO layout, from the last round's own extraction.
+     - Parasitics of stepping C's layout, from its last round's own extraction.
    * - GDS
      - The merged layout.
      - The merged ECO layout, with the SLVT cells' layouts.
+     - The same for stepping C.
 
 The kit has one set of extraction rules, so one SPEF serves every corner. The kit ships no
 layout for the ``fakeram_256x128``, ``fakeram_256x64`` and ``fakeregfile_128x64`` macros, so
@@ -83,8 +94,8 @@ Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the south-west corner. The figures are taken from
-release 2.0's final DEF of run 2.0-R1, with release 1.x's in parentheses. Stepping B keeps
-the outline and every pin of stepping A.
+release 2.0's final DEF of run 2.0-R1, with release 1.x's in parentheses. Steppings B and C
+keep the outline and every pin of stepping A.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +188,8 @@ routed DEF by ``make pin-order``, run from the block's root. ``make r11-pin-orde
 again from the routed DEFs of release 1.1's steppings, in release 1.2's commit.
 ``make signoff`` compares the final DEF of each of release 2.0's steppings with both files.
 
-The files hold for both steppings: the ECO rounds of stepping B leave every pin where it was,
-and sign-off's frozen check finds the pins and the pin order unchanged.
+The files hold for all three steppings: the ECO rounds of steppings B and C leave every pin
+where it was, and sign-off's frozen check finds the pins and the pin order unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +229,7 @@ feeds it through the same port.
      - ``scan_en``
    * - ``func``
      - ``core_clk``
-     - 1.000 ns (0.962 ns in stepping B)
+     - 1.000 ns (0.962 ns in stepping B, 0.926 ns in stepping C)
      - Held at 0
    * - ``shift``
      - ``scan_clk``
@@ -235,9 +246,11 @@ modes, and 5% on-chip variation on cells and nets. Setup is checked at SS and ho
    2.0-R1 sign-off gives 289.4 ps at SS and 179.5 ps at FF in both steppings, since stepping
    B's ECO leaves the clock tree as it is (the flow's clock reports of both give 288.1 and
    177.5 ps). Release 1.2's build of commit bf287ee (run R5) gave 287.6 ps at SS and 175.3
-   ps at FF. The clock report after routing gives it for every build, in
-   ``build/final/reports/6_clock.rpt`` for stepping A and ``build/eco/round2/reports/6_clock.rpt``
-   for stepping B (column ``mean``, rows ``func_slow`` and ``func_fast``).
+   ps at FF. Stepping C's ECO leaves the tree as it is too, and run 2.1-C2 gives the same
+   289.4 and 179.5 ps. The clock report after routing gives it for every build, in
+   ``build/final/reports/6_clock.rpt`` for stepping A, ``build/eco/round2/reports/6_clock.rpt``
+   for stepping B and ``build/eco-c/round2/reports/6_clock.rpt`` for stepping C (column
+   ``mean``, rows ``func_slow`` and ``func_fast``).
 
 Port budgets
 ------------
@@ -249,49 +262,56 @@ above. Hold is checked with an outside delay of 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 9 7 16 16 16
+   :widths: 32 8 6 14 13 13 14
 
    * - Ports
      - Edge
      - Dir
      - ``func``
      - Stepping B
+     - Stepping C
      - ``shift``
    * - ``rx_tdata``, ``rx_tkeep``, ``rx_tuser``, ``rx_tvalid``, ``rx_tlast``
      - West
      - in
      - 40%, 400 ps
      - 385 ps
+     - 370 ps
      - 50%, 5 ns
    * - ``rx_tready``
      - West
      - out
      - 40%, 400 ps
      - 385 ps
+     - 370 ps
      - 50%, 5 ns
    * - ``rst_n``, ``scan_in``
      - West
      - in
      - 40%, 400 ps
      - 385 ps
+     - 370 ps
      - 50%, 5 ns
    * - ``tx_tready``, ``tx_credit_*``
      - East
      - in
      - 45%, 450 ps
      - 433 ps
+     - 417 ps
      - 50%, 5 ns
    * - ``tx_tdata``, ``tx_tkeep``, ``tx_tuser``, ``tx_tvalid``, ``tx_tlast``
      - East
      - out
      - 45%, 450 ps
      - 433 ps
+     - 417 ps
      - 50%, 5 ns
    * - ``scan_out``
      - East
      - out
      - 45%, 450 ps
      - 433 ps
+     - 417 ps
      - 50%, 5 ns
 
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, so neither mode times it. Its
@@ -381,8 +401,9 @@ workload and these macro powers.
    and 1.175% of VSS (7.66 and 8.23 mV) in stepping A and 1.122% of VDD and 1.205% of VSS
    (7.86 and 8.43 mV) in stepping B, at a tag register file. The power of the workload run
    at TT is 169.2 mW at 1.000 ns in stepping A and 172.7 mW at 0.962 ns in stepping B, of
-   which sign-off puts 140.6 and 143.0 mW in the macros. Release 1.2's figures are in its
-   run records (Release 1.2, run R5).
+   which sign-off puts 140.6 and 143.0 mW in the macros. Stepping C's, from run 2.1-C2, are
+   1.15% of VDD and 1.23% of VSS (8.05 and 8.64 mV), and 176.3 mW at 0.926 ns. Release 1.2's
+   figures are in its run records (Release 1.2, run R5).
 
 The 2% is the block's limit with its M9 pins held at the supply. In a hierarchy the limit of
 the chip is shared out: the drop in the parent's grid, from its bumps down to the block's M9
@@ -443,41 +464,68 @@ Release 2.0's stepping B took two rounds. The first sized within RVT and LVT and
 cells; the second also offered SLVT and touched 39, 37 of which are SLVT. The 41 cells are
 0.065% of stepping A's 64,894 as sign-off counts them (run records, Release 2.0).
 
+Stepping C
+----------
+
+Stepping C, which release 2.1 adds, runs ``core_clk`` at 0.926 ns (1.08 GHz). It is made as
+stepping B is, by timing ECO rounds, here on stepping B's last routed database, and stepping
+B's cells count in its budget: over the rounds of both steppings together at most 5% of
+stepping A's standard cells may be resized, changed in threshold voltage, added or moved. The
+RTL, floorplan, macros, pins, power grid, outline, flops and clock tree are stepping A's, so
+everything that stepping B keeps, stepping C keeps too. You get its own views (see Views),
+and the port budgets keep their shares of the period: 370 ps for the west-edge ports and
+417 ps for the east-edge ports.
+
+Stepping C took two rounds. The first sized within RVT and LVT and touched 68 cells but
+gained only 1.9 ps, and the second also offered SLVT and touched 404, 363 of which are now
+SLVT. With stepping B's 41, the rounds touched 495 of stepping A's 64,894 cells, and sign-off
+counts ``eco_touched_pct`` = 0.786, since it counts a cell that was resized and moved twice
+(run records, Release 2.1).
+
 Sign-off figures
 ----------------
 
-Both steppings were signed off on one clean build in run 2.0-R1 (run records, Release 2.0).
-Setup is checked at SS and hold at SS and FF, in mode ``func``, with the uncertainty and
-on-chip variation of Clock.
+Steppings A and B were signed off on one clean build in run 2.0-R1 (run records, Release
+2.0), and stepping C in run 2.1-C2, on a build whose steppings A and B equal run 2.0-R1's
+(run records, Release 2.1). Setup is checked at SS and hold at SS and FF, in mode ``func``,
+with the uncertainty and on-chip variation of Clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Stepping A, 1.000 ns
      - Stepping B, 0.962 ns
+     - Stepping C, 0.926 ns
    * - Setup slack at SS
      - +33.5 ps
      - +12.5 ps
+     - +8.9 ps
    * - Hold slack at SS, FF
      - +42.0 ps, +12.0 ps
      - +42.0 ps, +12.0 ps
+     - +41.7 ps, +12.1 ps
    * - Clock insertion at SS, FF
+     - 289.4 ps, 179.5 ps
      - 289.4 ps, 179.5 ps
      - 289.4 ps, 179.5 ps
    * - Static drop, VDD and VSS
      - 1.095%, 1.175%
      - 1.122%, 1.205%
+     - 1.15%, 1.23%
    * - Power of the workload at TT
      - 169.2 mW
      - 172.7 mW
+     - 176.3 mW
    * - SLVT share
      - 0%
      - 0.06%
+     - 0.61%
    * - Cells touched by the ECO
      - (none)
      - 41, 0.065% of 64,894
+     - 495 with stepping B's, 0.786% as sign-off counts
 
 Release 1.1
 -----------

@@ -99,6 +99,24 @@ lufira_hmr_2_b,setup_slack_ns,0.012526
 lufira_hmr_2_b,synth_cells,50208
 lufira_hmr_2_b,timed_endpoints,56054
 lufira_hmr_2_b,wire_length_um,990468
+lufira_hmr_2_c,bench_cpld_rate_pct,100
+lufira_hmr_2_c,bench_crossing_step_cycles,2
+lufira_hmr_2_c,bench_inorder_rate_pct,100
+lufira_hmr_2_c,bench_read_latency_cycles,10
+lufira_hmr_2_c,bench_segment_step_cycles,2
+lufira_hmr_2_c,cell_area_um2,9705.18
+lufira_hmr_2_c,core_area_um2,53627.4
+lufira_hmr_2_c,die_area_um2,55702.5
+lufira_hmr_2_c,eco_touched_pct,0.785897
+lufira_hmr_2_c,excepted_endpoints,0
+lufira_hmr_2_c,exceptions,2
+lufira_hmr_2_c,hold_slack_ns,0.012051
+lufira_hmr_2_c,period_ns,0.926
+lufira_hmr_2_c,power_mw,176.322
+lufira_hmr_2_c,setup_slack_ns,0.00892
+lufira_hmr_2_c,synth_cells,50208
+lufira_hmr_2_c,timed_endpoints,56054
+lufira_hmr_2_c,wire_length_um,990526
 lufira_hmr_b,bench_cpld_rate_pct,100
 lufira_hmr_b,bench_read_latency_cycles,10
 lufira_hmr_b,bench_segment_step_cycles,2

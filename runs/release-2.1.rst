@@ -1,0 +1,210 @@
+Release 2.1
+===========
+
+Release 2.1 adds stepping C to release 2.0, with ``core_clk`` at 0.926 ns (1.08 GHz). It is
+made as stepping B is made: timing ECO rounds by ``flow/eco.tcl``, here on stepping B's
+round-2 routed database. Nothing else changes. The RTL, bench, floorplan, macros, pins,
+power grid, outline, flops and clock tree are release 2.0's, and steppings A and B are
+rebuilt as in release 2.0. The bench and ``design.json`` are held by the locked files, equal
+to release 2.0's.
+
+Stepping C's configuration ``signoff/lufira_hmr_2_c.toml`` includes the locked limits and the
+allowances, tightens the ``core_clk`` period to 0.926 ns, runs the power workload at 0.926 ns,
+and holds ports, logic, clock tree, pins, pin order, outline and the layers V7, M8, V8 and M9
+frozen against stepping A's final DEF. Its goals are ``period_ns`` <= 0.926 and
+``eco_touched_pct`` <= 5 against stepping A's cells, so that stepping B's cells count in
+stepping C's total. The functional SDC ``constraints/lufira_hmr_func_c.sdc`` sets the period
+to 926 ps and takes every other line from stepping A's, whose port budgets are shares of the
+period (370 ps on the west edge, 417 ps on the east edge).
+
+Start paths
+-----------
+
+Before the first round, stepping B's signed-off layout was timed at 0.926 ns on its sign-off
+SS extraction, with the period and the port budgets of sign-off's SDC set for 0.926 ns
+(``make eco-start-paths-c`` on run 2.0-R1's stepping B sign-off, 300 worst endpoints,
+grouped by ``scripts/group_paths.py`` in ``runs/release-2.1-start-paths-c.txt``). 60
+endpoints fail, worst -23.5 ps. By endpoint register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (cause, endpoint)
+     - Failing endpoints
+     - Slack (ps)
+   * - LIST macro output, priority chain, into ``b_hit_low_q``, ``b_any_hit_q``,
+       ``b_hit_q``, ``b_first_share_q``, ``b_hit_pair_q``
+     - 8
+     - -23.5 to -8.7
+   * - LIST macro output, carry chain, into ``b_candidate_q``, ``b_run_ends_q``,
+       ``b_write_q``, ``b_returned_q``, ``b_pass_q``, ``b_next_line_q``, ``b_share_q``,
+       ``b_cross_q``
+     - 23
+     - -23.4 to -0.2
+   * - Completion builder's consumed-credit compare into the TX slice gates (carry chain)
+     - 4
+     - -18.7 to -10.8
+   * - Walker's stage-A registers into ``b_cross_q`` (logic depth)
+     - 2
+     - -16.9 to -14.9
+   * - Walker's carry chains into ``cursor_lines_q``, ``b_candidate_q`` and ``a_lines_q``
+     - 23
+     - -14.8 to -2.2
+
+Excerpt::
+
+   slack ps  cause          cells AO/OA adder wire max wire sum  start -> end
+      -23.5  macro output, priority chain    19    10     0     18.7     22.4  u_list_bank.g_word[3].u_sram.g_wide.u_macro -> u_front.u_list_walker.b_hit_low_q$_SDFFE_PP0P_
+      -23.4  macro output, carry chain    19     2     3     12.0     21.6  u_list_bank.g_word[0].u_sram.g_wide.u_macro -> u_front.u_list_walker.b_candidate_q[23]$_SDFFE_PP0P_
+      -22.8  macro output, priority chain    19    10     0     18.7     22.4  u_list_bank.g_word[3].u_sram.g_wide.u_macro -> u_front.u_list_walker.b_any_hit_q$_SDFFE_PP0P_
+
+Every failing path is a chain of 13 to 27 gates with no wire over 21 ps, and 231 of the 408
+gates on them are LVT x1 and 103 LVT x2, so each stage gains from a faster cell and buffers
+gain little. The macro's clock pin and the capture flops hang on the frozen tree (the LIST
+macro of the worst path is clocked 42 ps after its capture flop at SS), and the macro's
+output delay is fixed, so the gain must come from the gates behind it. The builder's group
+shares no cell with the walker's cones, and the same repair serves it.
+
+Rounds
+------
+
+Round 1 sized within RVT and LVT only, sizing first and buffers after, aiming for 10 ps of
+setup margin in the flow's timing (the flow's extraction read stepping B 2 ps worse than
+sign-off's, +10.4 against +12.5 ps at 0.962 ns). SLVT cells already in stepping B were timed
+but not offered. The router's repair changed 68 cells and then took back every further step
+on the LIST macro's chains into ``b_run_ends_q`` and ``b_hit_low_q``, since each gained less
+than it cost: their gates are LVT already, and a larger gate loads the one before it. The
+flow's WNS went from -25.6 to -23.7 ps only, so sizing within RVT and LVT does not close
+these groups.
+
+Round 2 therefore offered SLVT on the paths still under the margin, sizing first, as stepping
+B's round 2 did. It changed the Vt of 324 cells and resized 80 (2 of them also moved), 363 of
+the 404 ending in SLVT, and added no buffer. No hold repair was needed in either round, since
+hold stayed above the 5 ps margin at both corners. Both rounds routed without a violation,
+and the final checks found no routing or antenna violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - VTs offered
+     - Cells touched
+     - Setup WNS at SS (flow)
+     - Setup TNS (flow)
+     - Hold WNS at SS, FF (flow)
+   * - Start (stepping B at 0.926 ns)
+     - 
+     - 41 (stepping B's)
+     - -25.6 ps
+     - -1,153.0 ps
+     - +40.9, +12.6 ps
+   * - 1
+     - RVT, LVT
+     - 68 (109 with stepping B's)
+     - -23.7 ps
+     - -771.7 ps
+     - +40.7, +12.6 ps
+   * - 2
+     - RVT, LVT, SLVT
+     - 404 (495 with steppings B's and round 1's, 0.76% of 64,894)
+     - +8.6 ps
+     - 0
+     - +40.7, +12.6 ps
+
+Each round's cells, with old and new masters and places, are in
+``runs/release-2.1-eco-c-round1-cells.csv`` and ``round2-cells.csv``, with each round's
+summary (WNS and TNS before and after at every scene) and its grouped worst paths beside them
+(``make eco-c-records``). Round 2's worst paths in the flow's timing lie between +8.6 and
++11.8 ps, on the LIST macro's carry and priority chains into the walker's candidate and hit
+registers, and on logic-depth paths from the walker's stage-A registers.
+
+``doc/images/release-2.1-c.png`` (``make eco-c-picture``) shows stepping C's layout with
+stepping B's 41 cells in the first colour, round 1's 68 in the second, and the 387 cells that
+only round 2 touched in the third. Of the rounds' 472 cell entries, 417 stand in the
+walker's area of the logic band, between x 90 and 140 um.
+
+Run 2.1-C1
+----------
+
+``make final-eco-c`` and ``make signoff-c THREADS=8``, on the working build with the sources
+of commit 4d499d3, took 26 min 21 s for the sign-off and own checks. Steppings A and B were
+rebuilt there from an empty folder first, and their routed DEFs equal run 2.0-R1's byte for
+byte (bdd43100... and baaa3741...), and stepping C's round DEFs are 62b9948f... (round 1)
+and 2e4f8408... (round 2). Sign-off passed 29 checks and failed on ``record`` alone,
+since ``runs/signoff.csv`` had no row for ``lufira_hmr_2_c`` yet::
+
+   PASS  frozen       10 of 10 items passed, 315 s
+   PASS  slack        36 of 36 items passed, 388 s
+   PASS  ir           2 of 2 items passed, 1013 s
+   PASS  drc          3 of 3 items passed, 1376 s
+   PASS  goals        7 of 7 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for lufira_hmr_2_c: run once with --record, and commit it
+   SIGNOFF FAIL lufira_hmr_2_c (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Sign-off's setup slack at SS was +8.9 ps, hold +41.7 ps at SS and +12.1 ps at FF,
+``eco_touched_pct`` 0.7859 (sign-off counts a cell that was resized and moved twice, so it
+counts 510 where the rounds count 495 cells), power 176.3 mW with the workload at 0.926 ns,
+and the static drop 1.15% on VDD and 1.23% on VSS (8.05 and 8.64 mV). The own checks passed,
+eight of eight besides sign-off: the ECO netlist proved EQUIVALENT to the synthesized netlist
+with ``scan_en`` held low (53 s), all 16 scan chains shifted (789 edges), the reset four-state
+simulation, the SLVT share (399 cells, 0.61% of 64,894), the floorplan, the clock report
+(mean 288.1 ps at SS and 177.5 ps at FF, as in steppings A and B), the views read back, and
+the pin order against both files.
+
+Run 2.1-C2
+----------
+
+``make signoff-c SIGNOFF_FLAGS=--record THREADS=8`` on the same build, at commit 75c37a4
+(commit 4d499d3 with the round records and the picture's make rule), found every layout
+stage up to date and ran no round again (stepping C's DEF stays 2e4f8408...). It took 24 min
+19 s and ended with every check passed, 9 of 9. Sign-off passed 29 checks and wrote
+stepping C's 18 figures to ``runs/signoff.csv``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       10 of 10 items passed, 322 s
+   PASS  slack        36 of 36 items passed, 362 s
+   PASS  ir           2 of 2 items passed, 826 s
+   PASS  drc          3 of 3 items passed, 1312 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lufira_hmr_2_c: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Not applicable: antenna (the kit has no antenna rules), rebuilt (no rebuilt view is listed),
+levels (no macro is a hardened block with a GDS and no netlist), faults (no fault is listed)
+and record, which ``--record`` wrote rather than compared. Every figure equals run 2.1-C1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, run 2.1-C2)
+     - Stepping B at 0.926 ns (start)
+     - Stepping C at 0.926 ns
+   * - Setup WNS at SS
+     - -23.5 ps (start paths)
+     - +8.9 ps (LIST output into ``b_candidate_q[31]``)
+   * - Hold WNS at SS, FF
+     - 
+     - +41.7 ps, +12.1 ps
+   * - Mean clock arrival at the port registers, SS and FF
+     - 
+     - 289.4 ps, 179.5 ps, as in steppings A and B
+   * - Static IR drop
+     - 
+     - 1.15% VDD, 1.23% VSS (8.05 and 8.64 mV)
+   * - Power, workload at TT at 0.926 ns
+     - 
+     - 176.3 mW
+   * - Cell area, wire length
+     - 
+     - 9,705.2 um2, 990,526 um
+   * - SLVT share (own check)
+     - 
+     - 399 cells, 0.61%
+   * - ``eco_touched_pct``
+     - 0.0647 (stepping B's 41 cells)
+     - 0.7859
+
+What is open: the release run, one clean build of one commit signing off all three steppings
+with ``--record`` and then ``signoff run --release`` of each, has not been made yet. Stepping
+C's margin is +8.9 ps at SS, on the LIST macro's chains that already hold SLVT cells.

@@ -7,12 +7,18 @@ documents to that commit. Both steppings gave SIGNOFF PASS with every own check
 passing, `signoff run --release` passed at both on the same build, and stepping A's routed
 DEF equals runs 2.0-F1 and 2.0-F2's byte for byte.
 
+**Release 2.1**, stepping C at 0.926 ns by timing ECO rounds on stepping B's routed
+database, is signed off on its own but not yet released: run 2.1-C2 of commit 75c37a4 gave
+SIGNOFF PASS with every own check passing (see Release 2.1, stepping C, below). The release
+run, one clean build signing off all three steppings, is still to be made.
+
 Lufira-HMR is the NVMe host-memory responder of a PCIe 5.0 storage exerciser: one flat
 ASAP7 block that answers the SSD's memory reads and writes from on-chip banks, walks PRP
 lists and SGL chains for data reads, checks completion entries and rings the CQ doorbell.
-It has 18 SRAM macros and one clock, `core_clk`. The repository's head builds release 2.0,
-whose 12 list contexts each keep the end of the last data entry at which the cursor moved
-on, so that reads that follow each list in order keep one CplD beat per cycle. The
+It has 18 SRAM macros and one clock, `core_clk`. The repository's head builds release 2.0's
+design, whose 12 list contexts each keep the end of the last data entry at which the cursor
+moved on, so that reads that follow each list in order keep one CplD beat per cycle, at
+steppings A, B and C. The
 specification is the Lufira-HMR design specification (`doc/plan.rst`), the ports and
 registers are in the Lufira-HMR interface (`doc/interface.rst`), and the integration notes
 in `doc/integration.rst`.
@@ -96,12 +102,47 @@ Open and weak points, none of them a failing check:
   plan first drew it; the experiment that holds it under them stops at placement (no tree,
   routing or sign-off), only one region shape was tried, and why the `tx_tready` paths into
   the completion builder lost slack there was not traced.
-- The proof of mutant 21 runs outside CI (about 18 minutes on one thread), treats X
+- The proof of mutant 21 runs outside CI (18 to 20 minutes on one thread), treats X
   assignments in the RTL as 0 on both sides, and is a proof over the walker and tag tracker
   modules with the consumer of `rd_fail_chunk` checked in the flattened top, not over the
   whole block at once.
 - Stepping B's margin is +12.5 ps at SS; the worst path is still the LIST output into the
   walker's hit register, which the ECO closed with SLVT cells on 37 instances.
+
+## Release 2.1, stepping C
+
+Stepping C runs `core_clk` at 0.926 ns (1.08 GHz). Two scripted ECO rounds on stepping B's
+round-2 database (`flow/eco.tcl`) close it: round 1 sized within RVT and LVT and gained only
+1.9 ps in the flow's timing, and round 2 offered SLVT on the paths still short. Nothing else
+changes: RTL, bench, floorplan, macros, pins, power grid, outline, flops and clock tree are
+release 2.0's. Every figure below comes from run 2.1-C2, `make signoff-c
+SIGNOFF_FLAGS=--record THREADS=8` at commit 75c37a4 on a build whose steppings A and B were
+rebuilt from an empty folder with routed DEFs equal to run 2.0-R1's (`runs/release-2.1.rst`).
+
+| Target | Specification | Stepping C, 0.926 ns |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS (29 passed; `lock` 2 of 2; `frozen` 10 of 10 against stepping A's final DEF; goals 7 of 7; `record` written) |
+| Own checks | all pass | 9 of 9: ECO netlist equivalence, sign-off, scan shift, reset four-state, SLVT share, floorplan, views and pin order pass, and the clock report is written |
+| Setup WNS at SS | >= 0 | +8.9 ps (from -23.5 ps on stepping B at 0.926 ns) |
+| Hold WNS at SS, FF | >= 0 | +41.7 ps, +12.1 ps |
+| ECO cells, steppings B and C together | <= 5% of stepping A's 64,894 cells | 495 cells (0.76%): round 1 68, round 2 404, stepping B 41; sign-off counts `eco_touched_pct` = 0.786 |
+| SLVT share | <= 25% of cells | 0.61% (399 cells) |
+| Static IR drop | <= 2% a rail | 1.15% VDD, 1.23% VSS |
+| Power, workload at TT | (reported) | 176.3 mW at 0.926 ns |
+| Latency, throughput | release 2.0's | the same RTL and flops |
+| Pin order | `doc/pin_order.csv`, positions `doc/pin_order_2.csv` | equal to both |
+
+<img src="doc/images/release-2.1-c.png" width="600" alt="layout of stepping C with the ECO cells of steppings B and C highlighted">
+
+Stepping C's layout, drawn by `make eco-c-picture` with no wires shown: stepping B's 41
+cells, round 1's 68 and the 387 further cells of round 2 are highlighted, each in a colour of
+its own; most stand in the walker's area of the logic band, west of the middle.
+
+Open in release 2.1: the release run (one clean clone of one commit, `make signoff
+SIGNOFF_FLAGS=--record` for all three steppings and `signoff run --release` of each) has not
+been made, so the release and its README, Releases row and records are still to come.
+Stepping C's margin is +8.9 ps at SS, on the LIST macro's chains into the walker, which
+already hold SLVT cells.
 
 ## Release 1.2 targets
 
@@ -210,8 +251,8 @@ commits.
 
 ## Releases
 
-Head builds release 2.0 only, both steppings. Each earlier release is rebuilt from its own commit in a clean
-clone, with `build/` linked to an empty folder. Beside today's locked limits, the `lock` line
+Head builds release 2.0's design at steppings A, B and C. Each earlier release is rebuilt
+from its own commit in a clean clone, with `build/` linked to an empty folder. Beside today's locked limits, the `lock` line
 of those commits fails on `signoff/lufira_hmr_2.limits.toml` alone, which they lack, and
 every other check runs as before; with no locked limits beside the clone, `lock` has nothing
 to compare (`runs/release-2.0.rst`).
@@ -235,25 +276,30 @@ and Debian's `rumur` runs the protocol models (`make model`).
 
     make ci            # the test command that CI runs: bench, mutants and coverage, synthesis,
                        # equivalence, constraints, layout through detailed placement, checks
-    make signoff       # release 2.0 from a clean checkout: synthesis, layout, spares, final
-                       # layout, stepping B's ECO rounds, GDS and views of both steppings,
-                       # the sign-off run and own checks of stepping A, then of stepping B
-    make signoff-a     # the same for stepping A alone (signoff-b: stepping B alone)
+    make signoff       # release 2.0's design at its three steppings from a clean checkout:
+                       # synthesis, layout, spares, final layout, stepping B's ECO rounds,
+                       # stepping C's rounds on stepping B, GDS and views of each stepping,
+                       # then the sign-off run and own checks of steppings A, B and C
+    make signoff-a     # the same for stepping A alone (signoff-b, signoff-c: B or C alone)
     make outline       # the outline that the synthesized netlist gives, with its spares
     make place_paths   # the placed layout's worst setup paths, grouped by cause
     make final         # stepping A's final layout with its spare cells, and its GDS
     make final-eco     # stepping B: the ECO rounds on stepping A's final database
-    make final-views   # the hand-off views of both steppings, in build/views/A and build/views/B
+    make final-eco-c   # stepping C: the ECO rounds on stepping B's last database
+    make final-views   # the hand-off views of the three steppings, in build/views/A, B and C
     make final-picture # doc/images/release-2.0-a.png
     make eco-picture   # doc/images/release-2.0-b.png, with the ECO's cells highlighted
     make eco-start-paths # runs/release-2.0-start-paths-b.txt: stepping A timed at 0.962 ns
     make eco-records   # each ECO round's cells, summary and worst paths, into runs/
+    make eco-start-paths-c # runs/release-2.1-start-paths-c.txt: stepping B timed at 0.926 ns
+    make eco-c-records # the same for stepping C's rounds
+    make eco-c-picture # doc/images/release-2.1-c.png, with steppings B's and C's cells
     make pin-order     # doc/pin_order_2.csv from the placed layout
     make pin-order-check # a layout's pin order against doc/pin_order.csv and doc/pin_order_2.csv
     make worst-paths   # the last sign-off run's worst paths, grouped by cause
     make place-walker-region # the experiment that holds the walker under the LIST macros
     make mutant-proofs # the proof that survivor 21 of the --seed 3 draw is equivalent
-                       # (about 18 min); make mutant-proofs-bad must see it fail twice
+                       # (18 to 20 min); make mutant-proofs-bad must see it fail twice
     make model         # the Murphi models
 
 `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` from the run.
