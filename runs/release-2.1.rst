@@ -205,6 +205,21 @@ and record, which ``--record`` wrote rather than compared. Every figure equals r
      - 0.0647 (stepping B's 41 cells)
      - 0.7859
 
+Mutant proofs
+-------------
+
+The record of release 2.0 (Bench, mutants and coverage) now gives the run times of the proof
+that mutant 21 of the ``--seed 3`` draw is equivalent at the ports, and
+``tests/mutants/prove.py`` allows 2,400 s a proof by default, since the walker's induction
+step ran past the old limit of 1,200 s beside 8-thread layout runs. On commit 1d53053, with
+the new default and one thread each beside stepping C's sign-off, ``make mutant-proofs``
+gave EQUIVALENT for the walker in 1,227 s and the tag tracker in 4 s (20 min 32 s in all),
+and ``make mutant-proofs-bad`` found an output that differs in cycle 6 on both changed
+walkers (538 s and 386 s) and passed (15 min 25 s).
+
+Open
+----
+
 What is open: the release run, one clean build of one commit signing off all three steppings
 with ``--record`` and then ``signoff run --release`` of each, has not been made yet. Stepping
 C's margin is +8.9 ps at SS, on the LIST macro's chains that already hold SLVT cells.
