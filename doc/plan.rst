@@ -8,15 +8,17 @@ reads a data buffer, reads one 64-byte line of a bank per cycle, and leaves on t
 as one CplD beat per line. Posted writes to the completion queue are checked for their phase
 tag, and the head doorbell is written back to the SSD. The block is one flat level in ASAP7
 with one clock, ``core_clk``. Stepping A signs off at 1.000 ns. Stepping B signs off at
-0.962 ns by a timing ECO on the routed stepping A database.
+0.962 ns by a timing ECO on the routed stepping A database, and stepping C at 0.926 ns by a
+further timing ECO on stepping B's.
 
 This document describes release 2.0, a derivative of release 1.1 for a new floorplan slot.
 Release 2.0 adds a stored end to each list context, so that reads in list order keep full
 rate where a list line ends inside a 64-byte line (section Stored end), and takes the
 outline that 52% starting utilization gives to the larger netlist. The units, windows,
 pipeline, latency, macros, pins and their order, clocks, modes and power grid plan are
-release 1.1's, and stepping C of release 1.2 is not part of it. Figures below that come
-from a build are release 1.x's until release 2.0's own runs replace them.
+release 1.1's. Release 2.1 adds stepping C to release 2.0 and changes nothing else, and
+stepping C of release 1.2, made on release 1.1's design, is not part of either. Figures
+below that come from a build are release 1.x's until release 2.0's own runs replace them.
 
 What is seen at the ports, the registers and every ordering rule are given in the document
 Lufira-HMR interface, which a testbench is written from. This document describes how the
@@ -609,7 +611,7 @@ There is one clock port, ``core_clk``. No clock mux sits inside the block.
      - Conditions
    * - ``func``
      - ``core_clk``
-     - 1.000 ns (stepping B 0.962 ns)
+     - 1.000 ns (stepping B 0.962 ns, stepping C 0.926 ns)
      - ``scan_en`` held at 0
    * - ``shift``
      - ``scan_clk``
@@ -630,10 +632,10 @@ registers.
      - External budget in ``func``
    * - ``rx_*``, ``rst_n``, ``scan_en``, ``scan_in``
      - West
-     - 40% of the period (400 ps, 385 ps in stepping B)
+     - 40% of the period (400 ps, 385 ps in stepping B, 370 ps in stepping C)
    * - ``tx_*``, ``scan_out``
      - East
-     - 45% of the period (450 ps, 433 ps in stepping B)
+     - 45% of the period (450 ps, 433 ps in stepping B, 417 ps in stepping C)
 
 In ``shift`` every port has 50% of the scan period. The neighbours drive every input
 through ``BUFx4_ASAP7_75t_R`` and load every output with 5 fF. Every output starts at a
@@ -876,8 +878,8 @@ Stepping B
 Stepping B closes timing at 0.962 ns by ECO rounds on the routed stepping A database. The
 RTL, floorplan, macros, pins, power grid, outline and flops are frozen, so the latency
 stays the same. Over all rounds at most 5% of the standard-cell instances may be resized,
-changed in threshold voltage, added or moved. The routed build of commit 62077f5 holds
-57,937 standard cells besides taps and fillers, so the budget is 2,896. Each round is a script
+changed in threshold voltage, added or moved. Release 2.0's stepping A holds 64,894 standard
+cells besides taps and fillers, spares included, so the budget is 3,244. Each round is a script
 that is proved equivalent to the frozen netlist and signed off again at 0.962 ns, with its
 own sign-off configuration that includes the same limits and a frozen table. SLVT cells stay
 at or below 25% of all cells in every stepping.
@@ -885,14 +887,17 @@ at or below 25% of all cells in every stepping.
 Stepping C
 ----------
 
-Stepping C, added in release 1.2, closes timing at 0.926 ns (1.08 GHz) in the same way, on
-release 1.1's routed stepping A database. It starts from stepping B's last round, so
-stepping B's cells count in its budget, which is 5% of stepping A's 64,714 standard cells
-besides taps and fillers, 3,235 cells. The uncertainty, the on-chip variation and the port
-budgets as shares of the period are those of stepping A, so the west-edge ports get 370 ps
-and the east-edge ports 417 ps. Hold is repaired within the same budget, and the static drop
-must stay within 2% a rail with the workload run at 0.926 ns. No flop or pin changes, so
-latency in cycles, throughput and the pin order are those of release 1.1.
+Stepping C, added in release 2.1, closes timing at 0.926 ns (1.08 GHz) in the same way. It
+starts from stepping B's last routed round, never from a new layout, so stepping B's cells
+count in its budget: over the rounds of both steppings together at most 5% of stepping A's
+64,894 standard cells, 3,244 cells, are resized, changed in threshold voltage, added or
+moved, and the clock tree stays as built. The uncertainty, the on-chip variation and the
+port budgets as shares of the period are those of stepping A, so the west-edge ports get
+370 ps and the east-edge ports 417 ps. Hold is repaired within the same budget, and the
+static drop must stay within 2% a rail with the workload run at 0.926 ns. No flop or pin
+changes, so latency in cycles, throughput and the pin order are those of release 2.0.
+Release 1.2 added a stepping C of the same period to release 1.1's design, which its own
+commit builds.
 
 Protocol models
 ---------------
