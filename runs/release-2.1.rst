@@ -205,6 +205,32 @@ and record, which ``--record`` wrote rather than compared. Every figure equals r
      - 0.0647 (stepping B's 41 cells)
      - 0.7859
 
+Run 2.1-P1
+----------
+
+Run 2.1-P1 was a trial of the release run on a clean clone of commit dfcfb22 beside the
+locked files, with ``build/`` linked to an empty folder under /var/cache: ``make signoff
+THREADS=8`` without ``--record``, so that sign-off compared every stepping's figures with
+``runs/signoff.csv``. It took 71 min 34 s, about 14 min of it for synthesis, the three
+steppings' layouts and their views, and ended with every check passed, 27 of 27. The five
+routed DEFs came out byte for byte those of runs 2.0-R1 and 2.1-C1: stepping A bdd43100...,
+stepping B's rounds 34e3729a... and baaa3741..., stepping C's rounds 62b9948f... and
+2e4f8408.... Sign-off's lines::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       10 of 10 items passed, 316 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_2_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       10 of 10 items passed, 208 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_2_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``--release`` runs were not made in this trial.
+
 Mutant proofs
 -------------
 

@@ -9,8 +9,10 @@ DEF equals runs 2.0-F1 and 2.0-F2's byte for byte.
 
 **Release 2.1**, stepping C at 0.926 ns by timing ECO rounds on stepping B's routed
 database, is signed off on its own but not yet released: run 2.1-C2 of commit 75c37a4 gave
-SIGNOFF PASS with every own check passing (see Release 2.1, stepping C, below). The release
-run, one clean build signing off all three steppings, is still to be made.
+SIGNOFF PASS with every own check passing (see Release 2.1, stepping C, below), and a trial
+of the release run on a clean clone of commit dfcfb22 (run 2.1-P1) gave SIGNOFF PASS at all
+three steppings with the record compared and 27 of 27 own checks. The release run itself,
+with `--record` and `signoff run --release` of each stepping, is still to be made.
 
 Lufira-HMR is the NVMe host-memory responder of a PCIe 5.0 storage exerciser: one flat
 ASAP7 block that answers the SSD's memory reads and writes from on-chip banks, walks PRP
@@ -140,7 +142,10 @@ its own; most stand in the walker's area of the logic band, west of the middle.
 
 Open in release 2.1: the release run (one clean clone of one commit, `make signoff
 SIGNOFF_FLAGS=--record` for all three steppings and `signoff run --release` of each) has not
-been made, so the release and its README, Releases row and records are still to come.
+been made, so the release and its README, Releases row and records are still to come. Its
+trial, run 2.1-P1 (`make signoff THREADS=8` on a clean clone of dfcfb22, record compared),
+took 71 min 34 s and passed at all three steppings, with the five routed DEFs equal to runs
+2.0-R1's and 2.1-C1's.
 Stepping C's margin is +8.9 ps at SS, on the LIST macro's chains into the walker, which
 already hold SLVT cells.
 
