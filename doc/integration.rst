@@ -14,9 +14,10 @@ in the chip.
 This guide describes release 2.0's design at steppings A and B, and stepping C, which release
 2.1 adds. Release 2.0 has the ports, pin order, clocks, modes, reset and power grid plan of
 release 1.1, on a larger outline, so the pin positions, the supply straps and the routed
-figures differ. Where a figure below is release 1.x's, it says so. The figures of steppings
-A and B come from release 2.0's closing run, 2.0-R1 (run records, Release 2.0), and those of
-stepping C from run 2.1-C2 (run records, Release 2.1), unless another run is named. Releases
+figures differ. Where a figure below is release 1.x's, it says so. The figures of the three
+steppings come from release 2.1's closing run, 2.1-R1 (run records, Release 2.1), which
+rebuilt steppings A and B byte for byte as release 2.0's closing run 2.0-R1 made them, unless
+another run is named. Releases
 1.0 to 1.2 are built from their own commits, whose guides describe them. Release 1.2's
 stepping C was made on release 1.1's design and is not this one.
 
@@ -94,8 +95,8 @@ Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the south-west corner. The figures are taken from
-release 2.0's final DEF of run 2.0-R1, with release 1.x's in parentheses. Steppings B and C
-keep the outline and every pin of stepping A.
+release 2.0's final DEF of runs 2.0-R1 and 2.1-R1, with release 1.x's in parentheses.
+Steppings B and C keep the outline and every pin of stepping A.
 
 .. list-table::
    :header-rows: 1
@@ -243,11 +244,10 @@ modes, and 5% on-chip variation on cells and nets. Setup is checked at SS and ho
 
    Routed-run figure. The block's clock insertion delay, from the ``core_clk`` pin to the mean
    clock arrival at its registers, is taken from the routed and extracted run. In run
-   2.0-R1 sign-off gives 289.4 ps at SS and 179.5 ps at FF in both steppings, since stepping
-   B's ECO leaves the clock tree as it is (the flow's clock reports of both give 288.1 and
-   177.5 ps). Release 1.2's build of commit bf287ee (run R5) gave 287.6 ps at SS and 175.3
-   ps at FF. Stepping C's ECO leaves the tree as it is too, and run 2.1-C2 gives the same
-   289.4 and 179.5 ps. The clock report after routing gives it for every build, in
+   2.1-R1 sign-off gives 289.4 ps at SS and 179.5 ps at FF in the three steppings, since the
+   ECOs of steppings B and C leave the clock tree as it is (the flow's clock reports of the
+   three give 288.1 and 177.5 ps); run 2.0-R1 gave the same. Release 1.2's build of commit
+   bf287ee (run R5) gave 287.6 ps at SS and 175.3 ps at FF. The clock report after routing gives it for every build, in
    ``build/final/reports/6_clock.rpt`` for stepping A, ``build/eco/round2/reports/6_clock.rpt``
    for stepping B and ``build/eco-c/round2/reports/6_clock.rpt`` for stepping C (column
    ``mean``, rows ``func_slow`` and ``func_fast``).
@@ -397,12 +397,13 @@ workload and these macro powers.
 
 .. note::
 
-   Sign-off figures of release 2.0, run 2.0-R1. The block's own static drop is 1.095% of VDD
+   Sign-off figures of run 2.1-R1. The block's own static drop is 1.095% of VDD
    and 1.175% of VSS (7.66 and 8.23 mV) in stepping A and 1.122% of VDD and 1.205% of VSS
    (7.86 and 8.43 mV) in stepping B, at a tag register file. The power of the workload run
    at TT is 169.2 mW at 1.000 ns in stepping A and 172.7 mW at 0.962 ns in stepping B, of
-   which sign-off puts 140.6 and 143.0 mW in the macros. Stepping C's, from run 2.1-C2, are
-   1.15% of VDD and 1.23% of VSS (8.05 and 8.64 mV), and 176.3 mW at 0.926 ns. Release 1.2's
+   which sign-off puts 140.6 and 143.0 mW in the macros. Stepping C's are
+   1.150% of VDD and 1.235% of VSS (8.05 and 8.64 mV), and 176.3 mW at 0.926 ns, 145.4 mW of
+   it in the macros. Run 2.0-R1 gave steppings A and B the same figures. Release 1.2's
    figures are in its run records (Release 1.2, run R5).
 
 The 2% is the block's limit with its M9 pins held at the supply. In a hierarchy the limit of
@@ -441,7 +442,7 @@ Scan
 The flops form 16 chains, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east
 edge. The flops are cut into 16 stripes of equal count from south to north, and each chain runs
 along its stripe from west to east. The 12,609 flops of release 2.0 give 788 or 789 flops in
-each chain, in both steppings. The 26 spare flops have no scan input and are in no chain. To shift, hold ``scan_en`` at 1 and clock ``core_clk`` with the 10 ns scan clock. Every
+each chain, in each stepping. The 26 spare flops have no scan input and are in no chain. To shift, hold ``scan_en`` at 1 and clock ``core_clk`` with the 10 ns scan clock. Every
 clock gate is then open and every macro enable is held low, so shifting never reads or writes
 a memory. Functional behaviour is not defined while ``scan_en`` is 1, and the block needs a
 reset after shifting. In functional operation ``scan_en`` must be held at 0.
@@ -485,10 +486,10 @@ counts ``eco_touched_pct`` = 0.786, since it counts a cell that was resized and 
 Sign-off figures
 ----------------
 
-Steppings A and B were signed off on one clean build in run 2.0-R1 (run records, Release
-2.0), and stepping C in run 2.1-C2, on a build whose steppings A and B equal run 2.0-R1's
-(run records, Release 2.1). Setup is checked at SS and hold at SS and FF, in mode ``func``,
-with the uncertainty and on-chip variation of Clock.
+The three steppings were signed off and released on one clean build in run 2.1-R1 (run
+records, Release 2.1); steppings A and B had been signed off with the same figures in run
+2.0-R1 (run records, Release 2.0). Setup is checked at SS and hold at SS and FF, in mode
+``func``, with the uncertainty and on-chip variation of Clock.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +514,7 @@ with the uncertainty and on-chip variation of Clock.
    * - Static drop, VDD and VSS
      - 1.095%, 1.175%
      - 1.122%, 1.205%
-     - 1.15%, 1.23%
+     - 1.150%, 1.235%
    * - Power of the workload at TT
      - 169.2 mW
      - 172.7 mW

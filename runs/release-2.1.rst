@@ -243,9 +243,282 @@ gave EQUIVALENT for the walker in 1,227 s and the tag tracker in 4 s (20 min 32 
 and ``make mutant-proofs-bad`` found an output that differs in cycle 6 on both changed
 walkers (538 s and 386 s) and passed (15 min 25 s).
 
+Lock lines of the earlier releases
+----------------------------------
+
+Since release 2.1 the locked files hold the bench and ``design.json`` besides the two limits
+files: ten files in all. How each earlier release commit's ``lock`` line fares beside them
+was checked on 2026-12-24 with signoff 1.6d, on a clean clone of each commit with no
+locked file copied in, by ``signoff lock`` and by ``signoff run <configuration> --only lock
+--out <own folder>`` (``lufira_hmr.toml`` for release 1.x's commits, ``lufira_hmr_2.toml``
+for release 2.0's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release, commit
+     - ``lock`` beside today's locked files
+   * - 1.0, 341ed51
+     - FAIL, 2 of 3 items: 6 of 10 locked files missing or changed: ``design.json``,
+       ``tb/lufira_hmr_tb.sv``, ``tb/hmr_reference.sv``, ``tb/hmr_stimulus.sv`` and
+       ``tb/lufira_hmr_tb_tests.svh`` differ, and ``signoff/lufira_hmr_2.limits.toml`` is
+       missing
+   * - 1.1, 195ddbb
+     - FAIL, the same six files
+   * - 1.2, 6d4030a
+     - FAIL, the same six files
+   * - 2.0, 23bde36
+     - PASS, 3 of 3 items: 0 of 10 locked files missing or changed
+
+The other checks of those commits were not run in this test. Beside release 2.0's locked
+limits, the ``lock`` line of release 1.x's commits failed on
+``signoff/lufira_hmr_2.limits.toml`` alone (release 2.0's record, Locked limits of the
+earlier releases); the bench files and ``design.json`` are new in the lock.
+
+Closing run 2.1-R1
+------------------
+
+Run 2.1-R1 is the closing run of release 2.1. It was made on one clean clone of commit
+7293ed8 beside the locked files (so that sign-off's ``lock`` line compares them; copying
+them in changed nothing), with ``build/`` linked to an empty folder under /var/cache and the
+thread count pinned. The release commit adds only records and documents to 7293ed8. Steps,
+with their wall times (UTC, 2026-12-24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Wall time
+   * - 1
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, 08:44:48 to 10:01:48: synthesis,
+       stepping A's layout, spares and final layout, stepping B's rounds 1 and 2, stepping
+       C's rounds 1 and 2, the GDS and views of the three steppings (together about 11 min,
+       to 08:55:40); then for each stepping its netlist's equivalence, sign-off and own
+       checks: stepping A's sign-off 08:56:23 to 09:15:05, stepping B's 09:17:07 to 09:37:35,
+       stepping C's 09:39:43 to 10:00:25
+     - 77 min 0 s
+   * - 2
+     - ``signoff run signoff/lufira_hmr_2.toml --release -j 7 --out
+       build/signoff/release-a``, started at 08:59:59 once step 1 had built the layouts
+     - 21 min 49 s
+   * - 3
+     - ``signoff run signoff/lufira_hmr_2_b.toml --release -j 7 --out
+       build/signoff/release-b``, started at 09:41:02 once step 1 had written stepping B's
+       figures
+     - 23 min 6 s
+   * - 4
+     - ``signoff run signoff/lufira_hmr_2_c.toml --release -j 7 --out
+       build/signoff/release-c``, started at 10:02:32 once step 1 had ended
+     - 22 min 34 s
+
+At most two sign-off runs went side by side (steps 1 and 2, 1 and 3), on 8 and 7 threads of
+the 15 cores; memory in use was 24 and 28 of 47 GB at the two times it was read (09:19 and
+09:55).
+
+Step 1 ended with every check passed, 27 of 27. Excerpt of stepping A's sign-off::
+
+   signoff 1.6d: lufira_hmr_2 (block, asap7)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  slack        36 of 36 items passed, 441 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lufira_hmr_2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+of stepping B's::
+
+   signoff 1.6d: lufira_hmr_2_b (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       10 of 10 items passed, 261 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lufira_hmr_2_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and of stepping C's::
+
+   signoff 1.6d: lufira_hmr_2_c (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       10 of 10 items passed, 275 s
+   PASS  slack        36 of 36 items passed, 381 s
+   PASS  ir           2 of 2 items passed, 915 s
+   PASS  drc          3 of 3 items passed, 1240 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lufira_hmr_2_c: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ``lock`` line of stepping A's configuration has three items (files, pending rows, and
+locked limits files that the configuration does not include); those of steppings B and C,
+which include the same limits through it, have two. Each ``lock`` found 0 of the 10 locked
+files missing or changed. The ``frozen`` items of steppings B and C are ports, logic,
+clock_tree, pins, pin_order, outline and the layers V7, M8, V8 and M9, each with 0 changes
+against stepping A's final DEF. Goals: stepping A 5 of 5 (the four bench goals and
+``die_area_um2`` 55,702, at most 55,720); stepping B 7 of 7, with ``period_ns`` 0.962 and
+``eco_touched_pct`` 0.0647; stepping C 7 of 7, with ``period_ns`` 0.926 and
+``eco_touched_pct`` 0.7859 (at most 5). ``--record`` wrote the figures of all three
+steppings to ``runs/signoff.csv``, and the file came out byte for byte as committed: every
+figure equals that of the runs that wrote it before (2.0-R1 for steppings A and B, 2.1-C2 for
+stepping C).
+
+The own checks of step 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Stepping A
+     - Stepping B
+     - Stepping C
+   * - Netlist equivalence with the synthesized netlist, ``scan_en`` held low (eqcheck)
+     - EQUIVALENT, 43 s (final netlist)
+     - EQUIVALENT, 38 s (ECO netlist)
+     - EQUIVALENT, 41 s (ECO netlist)
+   * - Sign-off
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed
+   * - Scan shift on the final netlist
+     - 16 chains of 788 and 789 flops, each out after exactly its length
+     - the same
+     - the same
+   * - Reset four-state simulation
+     - 1,206 checks passed
+     - 1,206 checks passed
+     - 1,206 checks passed
+   * - SLVT share
+     - 0.00% of 64,894 cells
+     - 0.06% (37 cells)
+     - 0.61% (399 cells)
+   * - Floorplan, outline, scan chains and scan enable
+     - 14 passed, 0 failed
+     - 14 passed, 0 failed
+     - 14 passed, 0 failed
+   * - Clock report
+     - written
+     - written
+     - written
+   * - Views read back
+     - PASS: abstract and both timing models, every port and arc
+     - PASS
+     - PASS
+   * - Pin order against ``doc/pin_order.csv`` and positions against ``doc/pin_order_2.csv``
+     - PASS, PASS
+     - PASS, PASS
+     - PASS, PASS
+
+The clock report writes figures and has no verdict of its own; that the trees of steppings B
+and C are stepping A's rests on sign-off's ``frozen`` check (clock_tree: 0 changes).
+
+The release bars. Stepping A's ``--release`` run gave::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+stepping B's::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       10 of 10 items passed, 269 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_2_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and stepping C's::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       10 of 10 items passed, 241 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_2_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not applicable in every run: antenna (the kit has no antenna rules), rebuilt (no rebuilt
+view is listed), levels (no macro is a hardened block with a GDS and no netlist) and faults
+(no fault is listed); ``frozen`` at stepping A, whose configuration freezes nothing; and
+``record`` in step 1, where ``--record`` wrote the figures rather than compared them.
+
+Sign-off's figures of the three steppings, from step 1. The ``--release`` runs gave the same
+figures in ``report.json``, all but the RTL simulation's run time (0.56 to 0.73 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stepping A, 1.000 ns
+     - Stepping B, 0.962 ns
+     - Stepping C, 0.926 ns
+   * - Setup WNS at SS
+     - +33.5 ps (LIST output into ``b_hit_low_q``)
+     - +12.5 ps (the same path)
+     - +8.9 ps (LIST output into ``b_candidate_q[31]``)
+   * - Hold WNS at SS, FF
+     - +42.0 ps, +12.0 ps
+     - +42.0 ps, +12.0 ps
+     - +41.7 ps, +12.1 ps
+   * - Mean clock arrival at the port registers, SS and FF
+     - 289.4 ps, 179.5 ps
+     - 289.4 ps, 179.5 ps
+     - 289.4 ps, 179.5 ps
+   * - Static IR drop
+     - 1.095% VDD, 1.175% VSS (7.66 and 8.23 mV)
+     - 1.122% VDD, 1.205% VSS (7.86 and 8.43 mV)
+     - 1.150% VDD, 1.235% VSS (8.05 and 8.64 mV)
+   * - Power, workload at TT
+     - 169.2 mW (140.6 mW macros)
+     - 172.7 mW
+     - 176.3 mW (145.4 mW macros)
+   * - Cell area, wire length
+     - 9,706.2 um2, 990,474 um
+     - 9,706.0 um2, 990,468 um
+     - 9,705.2 um2, 990,526 um
+   * - ``eco_touched_pct``
+     - n/a
+     - 0.0647
+     - 0.7859
+
+The round records that the build wrote (``build/eco/round*/reports`` and
+``build/eco-c/round*/reports``: cells by instance and each round's summary) equal the
+committed ones in ``runs/`` byte for byte.
+
+The routed DEFs, with those of the earlier runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SHA-256 of the routed DEF
+     - Same as
+   * - Stepping A, final
+     - bdd4310049ea2c85...
+     - 2.0-F1, 2.0-F2, 2.0-R1, 2.1-C1, 2.1-P1
+   * - Stepping B, round 1
+     - 34e3729a16819c04...
+     - 2.0-R1, 2.1-C1, 2.1-P1
+   * - Stepping B, round 2
+     - baaa374199a0ee83...
+     - 2.0-P1, 2.0-R1, 2.1-C1, 2.1-P1
+   * - Stepping C, round 1
+     - 62b9948f57aff892...
+     - 2.1-C1, 2.1-P1
+   * - Stepping C, round 2
+     - 2e4f8408090025b8...
+     - 2.1-C1, 2.1-P1
+
+What failed or went unchecked in run 2.1-R1: nothing failed. Not run in it: CI's own test
+command (run on the release commit separately), ``make mutant-proofs`` (outside ``make
+signoff``; its last run is on commit 1d53053, above), the walk model (``make model``) and
+the walker region experiment, none of which ``make signoff`` runs. Sign-off's notes stand as
+in the earlier runs: the RTL comparison rests 91 of 40,888 compare points on 20,000 random
+cycles and compares with ``scan_en`` held low, and the macro views are typical-only.
+
 Open
 ----
 
-What is open: the release run, one clean build of one commit signing off all three steppings
-with ``--record`` and then ``signoff run --release`` of each, has not been made yet. Stepping
-C's margin is +8.9 ps at SS, on the LIST macro's chains that already hold SLVT cells.
+Release 2.1 is signed off and released at its three steppings on run 2.1-R1. Stepping C's
+margin is +8.9 ps at SS, on the LIST macro's chains into the walker, which already hold SLVT
+cells. Release 2.0's weak points stand, as the repository's overview lists them.

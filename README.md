@@ -1,18 +1,14 @@
 # Lufira-HMR
 
-**Release 2.0** is the latest release: its steppings A (`core_clk` at 1.000 ns) and B
-(0.962 ns, by a timing ECO on stepping A's routed database) were signed off and released on
-one clean build, run 2.0-R1 of commit 2b2b33b, and the release commit adds only records and
-documents to that commit. Both steppings gave SIGNOFF PASS with every own check
-passing, `signoff run --release` passed at both on the same build, and stepping A's routed
-DEF equals runs 2.0-F1 and 2.0-F2's byte for byte.
-
-**Release 2.1**, stepping C at 0.926 ns by timing ECO rounds on stepping B's routed
-database, is signed off on its own but not yet released: run 2.1-C2 of commit 75c37a4 gave
-SIGNOFF PASS with every own check passing (see Release 2.1, stepping C, below), and a trial
-of the release run on a clean clone of commit dfcfb22 (run 2.1-P1) gave SIGNOFF PASS at all
-three steppings with the record compared and 27 of 27 own checks. The release run itself,
-with `--record` and `signoff run --release` of each stepping, is still to be made.
+**Release 2.1** is the latest release: release 2.0's design at steppings A (`core_clk` at
+1.000 ns), B (0.962 ns, by a timing ECO on stepping A's routed database) and C (0.926 ns, by
+timing ECO rounds on stepping B's routed database), signed off and released on one clean
+build, run 2.1-R1 of commit 7293ed8. The release commit adds only records and documents to
+that commit. All three steppings gave SIGNOFF PASS with every own check passing (27 of 27),
+`signoff run --release` passed at all three on the same build, and the five routed DEFs equal
+those of runs 2.0-R1 (steppings A and B) and 2.1-C1 (stepping C) byte for byte. Release 2.0,
+steppings A and B of the same design, was released on run 2.0-R1 of commit 2b2b33b; its
+figures are in its run record (`runs/release-2.0.rst`).
 
 Lufira-HMR is the NVMe host-memory responder of a PCIe 5.0 storage exerciser: one flat
 ASAP7 block that answers the SSD's memory reads and writes from on-chip banks, walks PRP
@@ -25,73 +21,90 @@ specification is the Lufira-HMR design specification (`doc/plan.rst`), the ports
 registers are in the Lufira-HMR interface (`doc/interface.rst`), and the integration notes
 in `doc/integration.rst`.
 
-<img src="doc/images/release-2.0-a.png" width="600" alt="final layout of release 2.0, stepping A">
+<img src="doc/images/release-2.0-a.png" width="600" alt="final layout of stepping A">
 
-Final layout of release 2.0's stepping A, drawn by `make final-picture` from the final DEF
-(the same byte for byte in runs 2.0-F1, 2.0-F2 and 2.0-R1) with only the M4 wires shown: the
-row of twelve line-bank macros in the north, the completion-entry and tag macros along the
-south edge, and the logic band between them, whose RX pins are on the west edge and TX pins
-on the east edge.
+Final layout of stepping A, drawn by `make final-picture` from the final DEF (the same byte
+for byte in runs 2.0-F1, 2.0-F2, 2.0-R1 and 2.1-R1) with only the M4 wires shown: the row of
+twelve line-bank macros in the north, the completion-entry and tag macros along the south
+edge, and the logic band between them, whose RX pins are on the west edge and TX pins on the
+east edge.
 
-<img src="doc/images/release-2.0-b.png" width="600" alt="final layout of release 2.0, stepping B, with the ECO's cells highlighted">
+<img src="doc/images/release-2.0-b.png" width="600" alt="layout of stepping B, with the ECO's cells highlighted">
 
 Stepping B's layout after its second ECO round, drawn by `make eco-picture` with no wires
 shown: the 2 cells of round 1 and the 39 of round 2 are highlighted, each round in a colour
 of its own; 39 of them stand between x 96 and 130 um in the logic band, one at x 173 um and
 one by the east edge.
 
-## Release 2.0 targets
+<img src="doc/images/release-2.1-c.png" width="600" alt="layout of stepping C, with the ECO cells of steppings B and C highlighted">
 
-Every figure in this table comes from run 2.0-R1: a clean clone of commit 2b2b33b beside the
-locked limits, `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS=--record
-THREADS=8` for both steppings, then `signoff run --release` of each stepping on that build
-(`runs/release-2.0.rst`, Closing run 2.0-R1). Times are sign-off's, setup at SS and hold at
-the worst of SS and FF, functional mode.
+Stepping C's layout after its second ECO round, drawn by `make eco-c-picture` with no wires
+shown: stepping B's 41 cells, round 1's 68 and the 387 further cells of round 2 are
+highlighted, each in a colour of its own; most stand in the walker's area of the logic band,
+west of the middle.
 
-| Target | Specification | Stepping A, 1.000 ns | Stepping B, 0.962 ns |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS (28 passed; `lock` 2 of 2 compared; `record` written) | PASS (29 passed; `lock` compared; `frozen` 10 of 10 against stepping A's final DEF; goals 7 of 7; `record` written) |
-| `--release` | SIGNOFF PASS | PASS (29 passed, `record` 19 of 19 compared) | PASS (30 passed, `record` 20 of 20 compared) |
-| Own checks | all pass | 9 of 9: final netlist equivalence, sign-off, scan shift, reset four-state, SLVT share, floorplan, views and pin order pass, and the clock report is written | 9 of 9, the same rows, with the ECO netlist's equivalence |
-| Setup WNS at SS | >= 0 | +33.5 ps | +12.5 ps |
-| Hold WNS at SS, FF | >= 0 | +42.0 ps, +12.0 ps | +42.0 ps, +12.0 ps |
-| ECO on stepping A's routed database | <= 5% of stepping A's cells over all rounds (`eco_touched_pct`) | n/a | 2 rounds, 41 of stepping A's 64,894 cells (16 resized, one of them moved, and 25 changed in Vt); sign-off counts `eco_touched_pct` = 0.065 |
-| Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 | the same RTL and flops |
-| In-order rate | 100 (`bench_min_inorder_rate_pct`) | `inorder_rate_pct` = 100 (68.1 on release 1.1's walker, in a run of its own recorded in `runs/release-2.0.rst`) | the same RTL and flops |
-| Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing step | the same (no flop moves) |
-| Cells | planned at 51,500, corrected to the trial synthesis's count; at most 103,000 (limits) | 50,208 synthesized (49,975 without buffers and ties) | the same netlist, 41 cells changed |
-| Outline, utilization | 52%, about 1.6:1 | core 292.950 x 183.060 um, 51.92% (52.02% with spares), aspect 1.600 | frozen |
-| Die area | <= 55,720 um2 (limits' goal) | 55,702 um2 (297.270 x 187.380 um) | 55,702 um2 (frozen outline) |
-| SLVT share | <= 25% of cells | 0% | 0.06% (37 cells) |
-| Static IR drop | <= 2% a rail | 1.095% VDD, 1.175% VSS | 1.122% VDD, 1.205% VSS |
-| Power, workload at TT | (reported) | 169.2 mW | 172.7 mW at 0.962 ns |
-| DRC, LVS, routing | clean | PASS | PASS |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 (V7 to M9 frozen) |
-| Pin order | `doc/pin_order.csv` | equal; positions in `doc/pin_order_2.csv` | equal, positions unchanged |
-| Clock insertion at SS, FF | (reported) | sign-off: 289.4 ps, 179.5 ps at the port registers; flow report: mean 288.1 ps, 177.5 ps, spread 37.5, 24.2 ps | the same tree: 289.4 ps, 179.5 ps; flow report 288.1 ps, 177.5 ps |
-| Spare cells | about 1% | 638 spares and 51 tie cells (0.99%) | the same |
-| Mutants, coverage | 85% and 70%; 90% | 30 of 30, 20 of 20; 100% lines, 98.6% branches | the same bench |
-| Routed final DEF | equal to run 2.0-F2's | equal, SHA-256 bdd43100... | round 2 baaa3741..., equal to run 2.0-P1's |
+## Release 2.1 targets
 
-## Status of release 2.0
+Every figure in this table comes from run 2.1-R1: a clean clone of commit 7293ed8 beside the
+locked files, `build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS=--record
+THREADS=8` for the three steppings, then `signoff run --release` of each stepping on that
+build (`runs/release-2.1.rst`, Closing run 2.1-R1). Times are sign-off's, setup at SS and hold
+at the worst of SS and FF, functional mode. ECO cell counts and spare cells are the flow's
+records of the same build, equal to the committed ones.
 
-Closed in release 2.0 (figures from run 2.0-R1 on commit 2b2b33b unless named): the
-specification of the stored end and the review rows G1 to G8; the walk model with the stored
-end (`make model`); the RTL and bench with every G case; the in-order figure at 100, and at
-68.1 on release 1.1's walker; the outline and the die goal (`die_area_um2` <= 55,720,
-55,702 at both steppings); stepping A at 1.000 ns and stepping B at 0.962 ns, both signed off
-with every own check passing, and `--release` passing at both; stepping B's ECO within 0.065%
-of stepping A's cells, with the latency unchanged (no flop moves); stepping A's routed DEF
-equal to runs 2.0-F1 and 2.0-F2's; the hand-off views of both steppings, read back; the
-integration guide for both steppings; the walker region experiment, rebuilt from the
-repository (`make place-walker-region`, run 2.0-W1: -44.1 ps at placement), and the plan's
-floorplan section stating where the walker stands; the three survivors of the `--seed 3`
-draw: two killed by new cases of the walker run, and the third (`a_end_q`'s reset value)
-proved equivalent at the ports by `make mutant-proofs`, which `make mutant-proofs-bad` sees
-fail on two changed walkers (`runs/release-2.0.rst`, Bench, mutants and coverage).
+| Target | Specification | Stepping A, 1.000 ns | Stepping B, 0.962 ns | Stepping C, 0.926 ns |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS (28 passed; `lock` 3 of 3; `record` written) | PASS (29 passed; `lock` 2 of 2; `frozen` 10 of 10 against stepping A's final DEF; goals 7 of 7; `record` written) | PASS (29 passed; `lock` 2 of 2; `frozen` 10 of 10 against stepping A's final DEF; goals 7 of 7; `record` written) |
+| `--release` | SIGNOFF PASS | PASS (29 passed; `record` 19 of 19 compared) | PASS (30 passed; `record` 20 of 20 compared) | PASS (30 passed; `record` 20 of 20 compared) |
+| Own checks | all pass | 9 of 9: final netlist equivalence, sign-off, scan shift, reset four-state, SLVT share, floorplan, views and pin order pass, and the clock report is written | 9 of 9, the same rows, with the ECO netlist's equivalence | 9 of 9, the same rows, with the ECO netlist's equivalence |
+| Setup WNS at SS | >= 0 | +33.5 ps | +12.5 ps | +8.9 ps |
+| Hold WNS at SS, FF | >= 0 | +42.0 ps, +12.0 ps | +42.0 ps, +12.0 ps | +41.7 ps, +12.1 ps |
+| ECO on the routed database | <= 5% of stepping A's 64,894 cells over all rounds of B and C (`eco_touched_pct`) | n/a | 2 rounds on stepping A's, 41 cells (16 resized, one of them moved, and 25 changed in Vt); `eco_touched_pct` 0.065 | 2 rounds on stepping B's, 68 and 404 cells; by all rounds with stepping B's, 495 distinct cells (0.76%); `eco_touched_pct` 0.786 (sign-off counts a cell both resized and moved twice) |
+| Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 | 100 | 100 |
+| In-order rate | 100 (`bench_min_inorder_rate_pct`) | `inorder_rate_pct` = 100 | 100 | 100 |
+| Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing step | the same (no flop changes) | the same (no flop changes) |
+| Cells | at most 103,000 (limits) | 50,208 synthesized (49,975 without buffers and ties); 64,894 placed | the same netlist, 41 cells changed | the same netlist, 495 cells changed with stepping B's |
+| Outline | 52%, about 1.6:1 | core 292.950 x 183.060 um, aspect 1.600 | frozen | frozen |
+| Die area | <= 55,720 um2 (limits' goal) | 55,702 um2 (297.270 x 187.380 um) | 55,702 um2 | 55,702 um2 |
+| SLVT share | <= 25% of cells | 0% | 0.06% (37 cells) | 0.61% (399 cells) |
+| Static IR drop | <= 2% a rail | 1.095% VDD, 1.175% VSS | 1.122% VDD, 1.205% VSS | 1.150% VDD, 1.235% VSS |
+| Power, workload at TT | (reported) | 169.2 mW | 172.7 mW at 0.962 ns | 176.3 mW at 0.926 ns |
+| DRC, LVS, routing | clean | PASS | PASS | PASS |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 (V7 to M9 frozen) | M2 to M7 (V7 to M9 frozen) |
+| Pin order | `doc/pin_order.csv`, positions `doc/pin_order_2.csv` | equal to both | equal to both | equal to both |
+| Clock insertion at SS, FF | (reported) | 289.4 ps, 179.5 ps at the port registers | the same tree, 289.4 ps, 179.5 ps | the same tree, 289.4 ps, 179.5 ps |
+| Spare cells | about 1% | 638 spares and 51 tie cells (0.99%) | the same | the same |
+| Mutants, coverage | 85% and 70%; 90% | 100% of mutants and of control mutants; 100% lines, 98.6% branches | the same bench | the same bench |
+| Routed DEF | equal to run 2.0-R1's | bdd43100..., equal | round 2 baaa3741..., equal | round 2 2e4f8408..., equal to run 2.1-C1's |
+
+## Status of release 2.1
+
+Closed in release 2.1 (figures from run 2.1-R1 on commit 7293ed8): stepping C at 0.926 ns,
+signed off with every own check passing and `--release` passing, within 0.76% of stepping
+A's cells with stepping B's counted, its ECO netlist proved equivalent with `scan_en` held
+low, hold met at SS and FF; steppings A and B rebuilt byte for byte as in run 2.0-R1, signed
+off and released again on the same build; the hand-off views of the three steppings, read
+back; the ECO record of stepping C's rounds by instance (`runs/`), its start paths and its
+picture; the integration guide for stepping C; the design review's rows H1 to H3, a change
+that was not made; the run times of the mutant-21 proof in release 2.0's record.
+
+Closed in release 2.0 and standing in release 2.1 (figures from run 2.0-R1 on commit 2b2b33b
+unless named): the specification of the stored end and the review rows G1 to G8; the walk
+model with the stored end (`make model`); the RTL and bench with every G case; the in-order
+figure at 100, and at 68.1 on release 1.1's walker; the outline and the die goal; the walker
+region experiment, rebuilt from the repository (`make place-walker-region`, run 2.0-W1:
+-44.1 ps at placement), and the plan's floorplan section stating where the walker stands;
+the three survivors of the `--seed 3` draw: two killed by new cases of the walker run, and
+the third (`a_end_q`'s reset value) proved equivalent at the ports by `make mutant-proofs`,
+which `make mutant-proofs-bad` sees fail on two changed walkers (`runs/release-2.0.rst`,
+Bench, mutants and coverage).
 
 Open and weak points, none of them a failing check:
 
+- Stepping C's margin is +8.9 ps at SS, on the LIST macro's chains into the walker's
+  registers, which already hold SLVT cells.
+- Stepping B's margin is +12.5 ps at SS; its worst path is the LIST output into the walker's
+  hit register, which the ECO closed with SLVT cells on 37 instances.
 - Sign-off's comparison of the RTL with the netlist rests 91 of its 40,888 compare points
   (list walker registers) on 20,000 random cycles, and compares with `scan_en` held low;
   the project's own equivalence checks hold `scan_en` low as well, and the scan path is
@@ -104,76 +117,25 @@ Open and weak points, none of them a failing check:
   plan first drew it; the experiment that holds it under them stops at placement (no tree,
   routing or sign-off), only one region shape was tried, and why the `tx_tready` paths into
   the completion builder lost slack there was not traced.
-- The proof of mutant 21 runs outside CI (18 to 20 minutes on one thread), treats X
+- The proof of mutant 21 runs outside CI (about 20 minutes on one thread), treats X
   assignments in the RTL as 0 on both sides, and is a proof over the walker and tag tracker
   modules with the consumer of `rd_fail_chunk` checked in the flattened top, not over the
   whole block at once.
-- Stepping B's margin is +12.5 ps at SS; the worst path is still the LIST output into the
-  walker's hit register, which the ECO closed with SLVT cells on 37 instances.
 
-## Release 2.1, stepping C
+## Changes in release 2.1
 
-Stepping C runs `core_clk` at 0.926 ns (1.08 GHz). Two scripted ECO rounds on stepping B's
-round-2 database (`flow/eco.tcl`) close it: round 1 sized within RVT and LVT and gained only
-1.9 ps in the flow's timing, and round 2 offered SLVT on the paths still short. Nothing else
-changes: RTL, bench, floorplan, macros, pins, power grid, outline, flops and clock tree are
-release 2.0's. Every figure below comes from run 2.1-C2, `make signoff-c
-SIGNOFF_FLAGS=--record THREADS=8` at commit 75c37a4 on a build whose steppings A and B were
-rebuilt from an empty folder with routed DEFs equal to run 2.0-R1's (`runs/release-2.1.rst`).
-
-| Target | Specification | Stepping C, 0.926 ns |
-|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS (29 passed; `lock` 2 of 2; `frozen` 10 of 10 against stepping A's final DEF; goals 7 of 7; `record` written) |
-| Own checks | all pass | 9 of 9: ECO netlist equivalence, sign-off, scan shift, reset four-state, SLVT share, floorplan, views and pin order pass, and the clock report is written |
-| Setup WNS at SS | >= 0 | +8.9 ps (from -23.5 ps on stepping B at 0.926 ns) |
-| Hold WNS at SS, FF | >= 0 | +41.7 ps, +12.1 ps |
-| ECO cells, steppings B and C together | <= 5% of stepping A's 64,894 cells | 495 cells (0.76%): round 1 68, round 2 404, stepping B 41; sign-off counts `eco_touched_pct` = 0.786 |
-| SLVT share | <= 25% of cells | 0.61% (399 cells) |
-| Static IR drop | <= 2% a rail | 1.15% VDD, 1.23% VSS |
-| Power, workload at TT | (reported) | 176.3 mW at 0.926 ns |
-| Latency, throughput | release 2.0's | the same RTL and flops |
-| Pin order | `doc/pin_order.csv`, positions `doc/pin_order_2.csv` | equal to both |
-
-<img src="doc/images/release-2.1-c.png" width="600" alt="layout of stepping C with the ECO cells of steppings B and C highlighted">
-
-Stepping C's layout, drawn by `make eco-c-picture` with no wires shown: stepping B's 41
-cells, round 1's 68 and the 387 further cells of round 2 are highlighted, each in a colour of
-its own; most stand in the walker's area of the logic band, west of the middle.
-
-Open in release 2.1: the release run (one clean clone of one commit, `make signoff
-SIGNOFF_FLAGS=--record` for all three steppings and `signoff run --release` of each) has not
-been made, so the release and its README, Releases row and records are still to come. Its
-trial, run 2.1-P1 (`make signoff THREADS=8` on a clean clone of dfcfb22, record compared),
-took 71 min 34 s and passed at all three steppings, with the five routed DEFs equal to runs
-2.0-R1's and 2.1-C1's.
-Stepping C's margin is +8.9 ps at SS, on the LIST macro's chains into the walker, which
-already hold SLVT cells.
-
-## Release 1.2 targets
-
-Every figure in this table comes from one clean build, run R5 of the run records
-(`runs/README.rst`, `runs/release-1.2.rst`): `make signoff SIGNOFF_FLAGS=--record` on 8
-threads on commit bf287ee, then `signoff run --release` of each stepping on that build.
-
-| Target | Specification | Stepping A, 1.000 ns | Stepping B, 0.962 ns | Stepping C, 0.926 ns |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS (29 passed; lock, frozen 8 of 8); `--release` PASS (30 passed, record compared) | PASS (29 passed; lock, frozen 10 of 10); `--release` PASS (30 passed, record compared) | PASS (29 passed; lock, frozen 10 of 10); `--release` PASS (30 passed, record compared) |
-| Setup WNS at SS | >= 0 | +17.1 ps | +21.0 ps | +19.4 ps |
-| Hold WNS at SS, FF | >= 0 | +41.2 ps, +11.6 ps | +41.1 ps, +11.6 ps | +40.4 ps, +11.6 ps |
-| ECO on stepping A's routed database | <= 5% of cells over all rounds | n/a | 2 rounds, 365 of 3,235 allowed cells (0.56% of 64,714); sign-off counts 0.576% | 1 round on stepping B's, 1,146 of 3,235 cells with B's (1.77%); sign-off counts 1.796% |
-| Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 | 100 (the same RTL) | 100 (the same RTL) |
-| Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing into a further line | the same (flops frozen) | the same (flops frozen) |
-| Cells | 48,000 planned | 47,523 without buffers and ties (47,725 with them) | the same netlist, 365 cells changed | the same netlist, 1,146 cells changed |
-| Die area | <= 54,100 um2 (limits' goal) | 54,082 um2 (292.8 x 184.7 um), release 1.0's outline | 54,082 um2 | 54,082 um2 |
-| Utilization, outline | 52%, about 1.6:1 | 52.54%, core 288.5 x 180.4 um | frozen | frozen |
-| SLVT share | <= 25% of cells | 0% | 0.42% | 1.50% |
-| Static IR drop | <= 2% a rail | 1.229% (worst rail) | 1.260% (worst rail) | 1.291% (worst rail) |
-| Power, workload at TT | (reported) | 168.4 mW (140.7 mW macros) | 171.9 mW (143.0 mW macros) | 175.5 mW (145.5 mW macros) |
-| DRC, LVS, routing | clean | PASS | PASS | PASS |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| Pin order | `doc/pin_order.csv` | equal | equal | equal |
-| Clock insertion at SS, FF | (reported) | 287.6 ps, 175.3 ps, spread 42.5, 29.2 ps | the same tree, the same figures | the same tree, 287.8 ps, 175.4 ps, spread 42.1, 29.0 ps |
-| Spare cells | about 1% | 638 spares and 51 tie cells (1.00%) | the same | the same |
+- Stepping C runs `core_clk` at 0.926 ns (1.08 GHz), in its own functional SDC
+  (`constraints/lufira_hmr_func_c.sdc`) and sign-off configuration
+  (`signoff/lufira_hmr_2_c.toml`). Two scripted ECO rounds on stepping B's round-2 routed
+  database (`flow/eco.tcl`) close it: round 1 sized within RVT and LVT and gained only 1.9 ps
+  in the flow's timing, and round 2 offered SLVT on the paths still short. No flop,
+  clock-tree cell, pin or supply strap changes, so the latency, the LEF outline and the pin
+  order stay as in steppings A and B (`runs/release-2.1.rst`).
+- The bench and `design.json` are held by the locked files, equal to release 2.0's.
+- The design review holds H1 to H3, the review of a hardware rule for LIST rewrites that was
+  not adopted; the rule stays with software (Lufira-HMR design review, G6 and H1 to H3).
+- Nothing else in the design changes: RTL, floorplan, macros, pins, power grid, outline,
+  flops and clock tree are release 2.0's.
 
 ## Changes in release 2.0
 
@@ -202,10 +164,36 @@ threads on commit bf287ee, then `signoff run --release` of each stepping on that
   holds it under them, misses timing at placement (Lufira-HMR design specification,
   Floorplan).
 
+## Release 1.2 targets
+
+Every figure in this table comes from one clean build, run R5 of the run records
+(`runs/README.rst`, `runs/release-1.2.rst`): `make signoff SIGNOFF_FLAGS=--record` on 8
+threads on commit bf287ee, then `signoff run --release` of each stepping on that build.
+
+| Target | Specification | Stepping A, 1.000 ns | Stepping B, 0.962 ns | Stepping C, 0.926 ns |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS (29 passed; lock, frozen 8 of 8); `--release` PASS (30 passed, record compared) | PASS (29 passed; lock, frozen 10 of 10); `--release` PASS (30 passed, record compared) | PASS (29 passed; lock, frozen 10 of 10); `--release` PASS (30 passed, record compared) |
+| Setup WNS at SS | >= 0 | +17.1 ps | +21.0 ps | +19.4 ps |
+| Hold WNS at SS, FF | >= 0 | +41.2 ps, +11.6 ps | +41.1 ps, +11.6 ps | +40.4 ps, +11.6 ps |
+| ECO on stepping A's routed database | <= 5% of cells over all rounds | n/a | 2 rounds, 365 of 3,235 allowed cells (0.56% of 64,714); sign-off counts 0.576% | 1 round on stepping B's, 1,146 of 3,235 cells with B's (1.77%); sign-off counts 1.796% |
+| Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 | 100 (the same RTL) | 100 (the same RTL) |
+| Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing into a further line | the same (flops frozen) | the same (flops frozen) |
+| Cells | 48,000 planned | 47,523 without buffers and ties (47,725 with them) | the same netlist, 365 cells changed | the same netlist, 1,146 cells changed |
+| Die area | <= 54,100 um2 (limits' goal) | 54,082 um2 (292.8 x 184.7 um), release 1.0's outline | 54,082 um2 | 54,082 um2 |
+| Utilization, outline | 52%, about 1.6:1 | 52.54%, core 288.5 x 180.4 um | frozen | frozen |
+| SLVT share | <= 25% of cells | 0% | 0.42% | 1.50% |
+| Static IR drop | <= 2% a rail | 1.229% (worst rail) | 1.260% (worst rail) | 1.291% (worst rail) |
+| Power, workload at TT | (reported) | 168.4 mW (140.7 mW macros) | 171.9 mW (143.0 mW macros) | 175.5 mW (145.5 mW macros) |
+| DRC, LVS, routing | clean | PASS | PASS | PASS |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Pin order | `doc/pin_order.csv` | equal | equal | equal |
+| Clock insertion at SS, FF | (reported) | 287.6 ps, 175.3 ps, spread 42.5, 29.2 ps | the same tree, the same figures | the same tree, 287.8 ps, 175.4 ps, spread 42.1, 29.0 ps |
+| Spare cells | about 1% | 638 spares and 51 tie cells (1.00%) | the same | the same |
+
 ## Restrictions of the specification
 
 These are stated restrictions of the design, each in the section named. They stand in release
-2.0 as in release 1.2:
+2.1 as in releases 2.0 and 1.2:
 
 - The latency rule's list segment is one 64-byte list line per walk step, so a 4 KB PRP list
   page is 64 segments and a 256-byte SGL segment is 4 (Lufira-HMR interface, Latency and
@@ -256,18 +244,24 @@ commits.
 
 ## Releases
 
-Head builds release 2.0's design at steppings A, B and C. Each earlier release is rebuilt
-from its own commit in a clean clone, with `build/` linked to an empty folder. Beside today's locked limits, the `lock` line
-of those commits fails on `signoff/lufira_hmr_2.limits.toml` alone, which they lack, and
-every other check runs as before; with no locked limits beside the clone, `lock` has nothing
-to compare (`runs/release-2.0.rst`).
+Head builds release 2.1: release 2.0's design at steppings A, B and C. Each earlier release
+is rebuilt from its own commit in a clean clone, with `build/` linked to an empty folder.
+Today's locked files hold the two limits files, the bench and `design.json`, ten files in
+all. Beside them, the `lock` line of release 1.0's, 1.1's and 1.2's commits fails on six of
+the ten: `design.json` and the four bench files differ and
+`signoff/lufira_hmr_2.limits.toml` is missing; release 2.0's release commit, 23bde36,
+passes `lock` (0 of 10 missing or changed). This was checked with `signoff lock` and
+`signoff run ... --only lock` on a clean clone of each commit; their other checks were not
+run in that test (`runs/release-2.1.rst`, Lock lines of the earlier releases). With no
+locked files beside the clone, `lock` has nothing to compare (`runs/release-2.0.rst`).
 
 | Release | Commit | How to rebuild and sign it off |
 |---|---|---|
 | 1.0 | 341ed51 | `git checkout 341ed51`, then `make signoff` (run R1 on e7960fd, R2 on 341ed51). Beside the lock of release 1.2's time its `lock` line failed too, on release 1.1's bench patch and design file, which that commit lacks (checked on a lock rebuilt from release 1.2's locked files, `runs/release-2.0.rst`). That commit's README names a tag `v1.0`, which the repository does not keep |
 | 1.1 | 195ddbb, which adds only records and documents to b972834, the commit built and signed off in run R4 | `git checkout 195ddbb`, then `make signoff`, then `signoff run signoff/lufira_hmr_11.toml --release` and the same for `lufira_hmr_11_b.toml`, each with its own `--out` (run R4) |
 | 1.2 | 6d4030a, which adds only records and documents to bf287ee, the commit built and signed off in run R5 | `git checkout 6d4030a`, then `make signoff`, then `signoff run --release` of `signoff/lufira_hmr_11.toml`, `lufira_hmr_11_b.toml` and `lufira_hmr_11_c.toml`, each with its own `--out` (run R5) |
-| 2.0 | the release commit, which adds only records and documents to 2b2b33b, the commit built and signed off in run 2.0-R1 | check out the release commit beside the locked limits, then `make signoff` (both steppings and both sets of own checks), then `signoff run signoff/lufira_hmr_2.toml --release --out build/signoff/release-a` and `signoff run signoff/lufira_hmr_2_b.toml --release --out build/signoff/release-b` (run 2.0-R1) |
+| 2.0 | 23bde36, which adds only records and documents to 2b2b33b, the commit built and signed off in run 2.0-R1 | `git checkout 23bde36` beside the locked files, then `make signoff` (both steppings and both sets of own checks), then `signoff run signoff/lufira_hmr_2.toml --release --out build/signoff/release-a` and `signoff run signoff/lufira_hmr_2_b.toml --release --out build/signoff/release-b` (run 2.0-R1) |
+| 2.1 | the release commit, which adds only records and documents to 7293ed8, the commit built and signed off in run 2.1-R1 | check out the release commit beside the locked files, then `make signoff` (the three steppings and their own checks), then `signoff run signoff/lufira_hmr_2.toml --release --out build/signoff/release-a`, `signoff run signoff/lufira_hmr_2_b.toml --release --out build/signoff/release-b` and `signoff run signoff/lufira_hmr_2_c.toml --release --out build/signoff/release-c` (run 2.1-R1) |
 
 ## Tools
 
@@ -281,7 +275,7 @@ and Debian's `rumur` runs the protocol models (`make model`).
 
     make ci            # the test command that CI runs: bench, mutants and coverage, synthesis,
                        # equivalence, constraints, layout through detailed placement, checks
-    make signoff       # release 2.0's design at its three steppings from a clean checkout:
+    make signoff       # release 2.1's three steppings from a clean checkout:
                        # synthesis, layout, spares, final layout, stepping B's ECO rounds,
                        # stepping C's rounds on stepping B, GDS and views of each stepping,
                        # then the sign-off run and own checks of steppings A, B and C
@@ -304,12 +298,12 @@ and Debian's `rumur` runs the protocol models (`make model`).
     make worst-paths   # the last sign-off run's worst paths, grouped by cause
     make place-walker-region # the experiment that holds the walker under the LIST macros
     make mutant-proofs # the proof that survivor 21 of the --seed 3 draw is equivalent
-                       # (18 to 20 min); make mutant-proofs-bad must see it fail twice
+                       # (about 20 min); make mutant-proofs-bad must see it fail twice
     make model         # the Murphi models
 
 `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` from the run.
 `build/` must be a link to a folder outside the checkout (for example under /var/cache).
-Run the sign-off in a checkout beside the locked limits, so that its `lock` line compares
-them. Run 2.0-R1's `make signoff` took 52 min 6 s on 8 threads from a
-clean clone, both steppings, synthesis and layout included, and each `--release` run about
-21 min beside it.
+Run the sign-off in a checkout beside the locked files, so that its `lock` line compares
+them. Run 2.1-R1's `make signoff` took 77 min 0 s on 8 threads from a
+clean clone, three steppings, synthesis and layout included (about 11 min of it), and each
+`--release` run 22 to 23 min beside it on 7 threads.
