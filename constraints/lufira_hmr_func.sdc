@@ -1,6 +1,7 @@
 # Lufira-HMR functional mode
 
-# Units are ps and fF. A stepping sets core_clk_period before it reads this file.
+# Units are ps and fF. Stepping A runs core_clk at the 1000 ps below; steppings B and C set
+# core_clk_period before they read this file.
 if {![info exists core_clk_period]} {
   if {[info exists ::env(CORE_CLK_PERIOD)]} {
     set core_clk_period $::env(CORE_CLK_PERIOD)

@@ -1,13 +1,11 @@
-# Lufira-HMR timing ECO of steppings B and C, one round
-# Stepping B's round 1 starts from stepping A's routed final database, spares included,
-# stepping C's round 1 from stepping B's last round, and each later round from the round before
-# it. Every round is counted against stepping A's own cells, so that the cells touched over
-# stepping B's and C's rounds together stay within the specification's 5%.
+# Lufira-HMR timing ECO round
 
 source [file join [file dirname [info script]] scenes.tcl]
 set_thread_count $thread_count
 
 # stepping, folders, round and constraints
+# Stepping B's round 1 starts from stepping A's routed final database, spares included, stepping
+# C's round 1 from stepping B's last round, and each later round from the round before it.
 set stepping [expr {[info exists ::env(ECO_STEPPING)] ? $::env(ECO_STEPPING) : "B"}]
 set start_dir [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "build/final"}]
 set eco_dir [expr {[info exists ::env(ECO_RESULTS)] ? $::env(ECO_RESULTS) : "build/eco/round1"}]
@@ -17,32 +15,15 @@ set func_sdc [dict get {B constraints/lufira_hmr_func_b.sdc C constraints/lufira
 set mode_sdcs [list func $func_sdc shift constraints/lufira_hmr_shift.sdc]
 set fill_cells [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag }]]
 
-# Settings of each round: the setup margin aimed at, and the threshold voltages offered
-# Stepping A timed at 0.962 ns on its sign-off extraction misses on three endpoints, by 4.5 ps
-# at worst: two LIST-output priority chains into the walker's hit registers and one carry
-# chain into b_candidate_q (runs/release-2.0-start-paths-b.txt), of LVT gates, most of them
-# x1. Round 1 therefore sizes and buffers within RVT and LVT. The flow's extraction reads
-# stepping A 7 ps worse than sign-off's (+26.5 against +33.5 ps at 1.000 ns), so its 10 ps
-# margin should leave about 17 ps at sign-off.
-# Round 1 left the worst path at -11.5 ps in the flow's timing, as it found it: the repair
-# took back every larger cell and buffer that it tried on the hit-register chains, and
-# resized two cells elsewhere. Round 2 therefore offers SLVT as well, with sizing first, on the
-# paths still under the margin.
-# Stepping B timed at 0.926 ns on its sign-off extraction misses on 60 endpoints, by 23.5 ps at
-# worst (runs/release-2.1-start-paths-c.txt): the LIST macro output through AND-OR priority
-# chains into the walker's hit registers, through carry chains into b_candidate_q and
-# b_next_line_q, the carry chains into cursor_lines_q and b_candidate_q, and the builder's
-# consumed-credit compare into the TX slice gates. Each is a chain of 13 to 27 gates with no
-# wire over 21 ps, and 231 of the 408 gates on them are LVT x1 and 103 LVT x2, so each stage
-# gains from a larger cell and buffers gain little. The clock tree and the macro are frozen.
-# Round 1 of stepping C sizes within RVT and LVT only, and keeps SLVT for the groups that sizing
-# cannot close. The flow's extraction read stepping B 2 ps worse than sign-off's (+10.4 against
-# +12.5 ps), so its 10 ps margin should leave about 12 ps at sign-off.
-# Round 1 took the flow's worst slack only from -25.6 to -23.7 ps, with 68 cells: the repair
-# found that every further size step on the LIST macro's chains into b_run_ends_q and
-# b_hit_low_q gained less than it cost, since their gates are LVT already and a larger one
-# loads the gate before it. Round 2 therefore offers SLVT on the paths still under the margin,
-# with sizing first, as stepping B's round 2 did.
+# Settings of each round: the setup margin aimed at, the threshold voltages offered beyond
+# RVT and LVT, and whether sizing goes before buffering
+# Stepping B: its paths at 0.962 ns are long chains of small LVT gates, where a larger cell gains
+# more than a buffer, so round 1 sizes first within RVT and LVT. Round 2 offers SLVT as well,
+# since the LIST macro's chains are LVT already and round 1's sizing took back its own steps.
+# Stepping C: its paths at 0.926 ns are chains of the same kind, and round 1's sizing again
+# gained little on the LIST macro's chains, so its rounds take the same settings.
+# The 10 ps margin holds at sign-off, whose extraction reads the design a few ps better than the
+# flow's.
 set stepping_rounds {
   B {
     1 {setup_margin 10 extra_vts {} sizing_first 1}

@@ -1,13 +1,12 @@
-# Lufira-HMR routing of cells added to a routed database
-# The added cells are a functional patch, where there is one, and the spare cells. Release
-# 1.1 adds only its spare cells, to its own routed stepping A database.
+# Lufira-HMR routing of added cells
 
 source [file join [file dirname [info script]] scenes.tcl]
 set_thread_count $thread_count
 
 # folders, stages and constraints
-# The base is the routed database that the patch starts from, and the start is the database
-# with the patch and the spares placed.
+# The added cells are the spare cells and a functional patch, where there is one; stepping A's
+# final database adds only the spare cells. The base is the routed database that the cells are
+# added to, and the start is the database with them placed.
 set base_dir [expr {[info exists ::env(ECO_BASE_DIR)] ? $::env(ECO_BASE_DIR) : "build/flow"}]
 set start_dir [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "build/functional_eco"}]
 set start_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "6_2_spares"}]

@@ -1,4 +1,4 @@
-# Lufira-HMR sign-off, release 2.0 stepping A at 1.000 ns
+# Lufira-HMR sign-off, stepping A at 1.000 ns (releases 2.0 and 2.1)
 
 include = ["signoff/lufira_hmr_2.limits.toml", "signoff/lufira_hmr.allow.toml"]
 design = "design.json"
@@ -37,5 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "muxed-D scan flops are swapped in and stitched after the floorplan"
 
+# The workload runs at the bench's own period of 1.000 ns, which is stepping A's.
 [power]
 workload = "test=workload"

@@ -1,4 +1,4 @@
-# Lufira-HMR sign-off, release 2.0 stepping B at 0.962 ns
+# Lufira-HMR sign-off, stepping B at 0.962 ns (releases 2.0 and 2.1)
 
 # The locked limits serve unchanged. Their core_clk period is the longest allowed, so the
 # stepping's own 0.962 ns entry below tightens it, and the port budgets are shares of the period.
@@ -46,11 +46,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "muxed-D scan flops are swapped in and stitched after the floorplan"
 
-# The workload runs at the stepping's period, ahead of the base period that the bench is given.
+# The workload runs at the stepping's 0.962 ns, in place of the bench's own period of 1.000 ns.
 [power]
 workload = "test=workload +period_ns=0.962"
 
-# The ECO may size and buffer logic only. M8 and M9 and the vias onto them carry nothing
+# Stepping B is a timing ECO in rounds on stepping A's routed final database, which may only
+# size, change the Vt of and buffer logic. M8 and M9 and the vias onto them carry nothing
 # but the power grid, so they must be unchanged to the last shape.
 [frozen]
 start = "build/final/6_final.def"
@@ -63,7 +64,8 @@ reason = "stepping B is a timing ECO on stepping A's routed final database, spar
 figure = "period_ns"
 max = 0.962
 
-# cells resized, changed in Vt, added, moved or removed, against stepping A's own cells
+# cells resized, changed in Vt, added, moved or removed by stepping B's rounds, against
+# stepping A's own cells
 [[goal]]
 figure = "eco_touched_pct"
 value = "100 * (cells_added + cells_resized + cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"

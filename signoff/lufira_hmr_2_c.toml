@@ -1,7 +1,7 @@
-# Lufira-HMR sign-off, release 2.0 stepping C at 0.926 ns
+# Lufira-HMR sign-off, stepping C at 0.926 ns (release 2.1)
 
 # The locked limits serve unchanged. Their core_clk period is the longest allowed, so the
-# stepping's own 0.962 ns entry below tightens it, and the port budgets are shares of the period.
+# stepping's own 0.926 ns entry below tightens it, and the port budgets are shares of the period.
 include = ["signoff/lufira_hmr_2.limits.toml", "signoff/lufira_hmr.allow.toml"]
 design = "design.json"
 
@@ -46,24 +46,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "muxed-D scan flops are swapped in and stitched after the floorplan"
 
-# The workload runs at the stepping's period, ahead of the base period that the bench is given.
+# The workload runs at the stepping's 0.926 ns, in place of the bench's own period of 1.000 ns.
 [power]
 workload = "test=workload +period_ns=0.926"
 
-# The ECO may size and buffer logic only. M8 and M9 and the vias onto them carry nothing
-# but the power grid, so they must be unchanged to the last shape.
+# Stepping C is a timing ECO in rounds on stepping B's last round, which may only size, change
+# the Vt of and buffer logic. It is held against stepping A's final DEF, not stepping B's, so
+# that the cells of stepping B's rounds count in its total. M8 and M9 and the vias onto them
+# carry nothing but the power grid, so they must be unchanged to the last shape.
 [frozen]
 start = "build/final/6_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "stepping B is a timing ECO on stepping A's routed final database, spares included, whose RTL, floorplan, macros, pins, power grid, outline and flops are frozen"
+reason = "stepping C is a timing ECO at 0.926 ns whose rounds start from stepping B's last round; it is held against stepping A's routed final database, spares included, so that stepping B's cells count in its total, and the RTL, floorplan, macros, pins, power grid, outline and flops of stepping A are frozen"
 
 # stepping period
 [[goal]]
 figure = "period_ns"
 max = 0.926
 
-# cells resized, changed in Vt, added, moved or removed, against stepping A's own cells
+# cells resized, changed in Vt, added, moved or removed by stepping B's and C's rounds together,
+# against stepping A's own cells
 [[goal]]
 figure = "eco_touched_pct"
 value = "100 * (cells_added + cells_resized + cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
