@@ -634,3 +634,81 @@ The three macro types have typical timing views only. The block is timed with a 
 them, so every slack on a path to or from a macro is an estimate, and so is the block's timing
 closure behind its Liberty model. The macro powers above are full-load figures assumed for the
 drop check, not measured, so the static drop is an estimate as well.
+
+Restrictions
+------------
+
+These are the design's stated restrictions, each in the section named. They stand in release
+2.1 as in releases 2.0 and 1.2; releases 1.1 and 1.2 had one more, the cursor rule, which
+release 2.0 lifts (Lufira-HMR release notes, Restriction of releases 1.1 and 1.2).
+
+- The latency rule's list segment is one 64-byte list line per walk step, so a 4 KB PRP list
+  page is 64 segments and a 256-byte SGL segment is 4 (Lufira-HMR interface, Latency and
+  throughput).
+- A stream of one-chunk reads of one context, one per edge, runs at half rate; the
+  full-rate claim needs the first of two adjacent reads of one context to have two or more
+  chunks (Lufira-HMR design review, S3; Lufira-HMR interface, Latency and throughput).
+- LIST-window reads mixed with data reads fall outside the full-rate claim, since the chunks
+  of a LIST-window read and the walk steps share the LIST bank port (Lufira-HMR design
+  review, S4; Lufira-HMR interface, Ordering and shared resources).
+- A read whose bytes lie past the end of its run of continuing entries gets Completer Abort
+  from the chunk of the first such byte, even when another entry of the list holds them,
+  because a read is completed from one run of consecutive payload lines (Lufira-HMR
+  interface, Runs and crossings).
+- While three or more reads that fail after their first chunk wait for bank issue, no
+  further read is taken, so a stream of such reads is held to fewer than 512 outstanding
+  (Lufira-HMR interface, Ordering and shared resources).
+- The completion-entry bank's contents cannot be read at the ports: a read through the CQ
+  window gets Unsupported Request (Lufira-HMR design review, C3; Lufira-HMR interface,
+  Failed reads).
+- The three macro types have typical timing views only, so every slack on a path to or from
+  a macro, the Liberty models' macro arcs, and the static drop (which uses the limits' macro
+  powers, not measured ones) are estimates (Estimates, above).
+- The sign-off's DRC deck samples 114 of the die's 570 windows, as its note says; the
+  router's own checker covers the whole die (run records, signoff-second-pass.rst).
+
+Review findings whose cover is partial are listed with what they leave out in the
+Lufira-HMR design review (S3, M1, M5 and C3).
+
+Make targets
+------------
+
+Run every target in the block's checkout, with ``build/`` a link to a folder outside it (for
+example under /var/cache).
+
+::
+
+    make ci            # the test command that CI runs: bench, mutants and coverage, synthesis,
+                       # equivalence, constraints, layout through detailed placement, checks
+    make signoff       # the three steppings from a clean checkout:
+                       # synthesis, layout, spares, final layout, stepping B's ECO rounds,
+                       # stepping C's rounds on stepping B, GDS and views of each stepping,
+                       # then the sign-off run and own checks of steppings A, B and C
+    make signoff-a     # the same for stepping A alone (signoff-b, signoff-c: B or C alone)
+    make outline       # the outline that the synthesized netlist gives, with its spares
+    make place_paths   # the placed layout's worst setup paths, grouped by cause
+    make final         # stepping A's final layout with its spare cells, and its GDS
+    make final-eco     # stepping B: the ECO rounds on stepping A's final database
+    make final-eco-c   # stepping C: the ECO rounds on stepping B's last database
+    make final-views   # the hand-off views of the three steppings, in build/views/A, B and C
+    make final-picture # doc/images/release-2.0-a.png
+    make eco-picture   # doc/images/release-2.0-b.png, with the ECO's cells highlighted
+    make eco-start-paths # runs/release-2.0-start-paths-b.txt: stepping A timed at 0.962 ns
+    make eco-records   # each ECO round's cells, summary and worst paths, into runs/
+    make eco-start-paths-c # runs/release-2.1-start-paths-c.txt: stepping B timed at 0.926 ns
+    make eco-c-records # the same for stepping C's rounds
+    make eco-c-picture # doc/images/release-2.1-c.png, with steppings B's and C's cells
+    make pin-order     # doc/pin_order_2.csv from the placed layout
+    make pin-order-check # a layout's pin order against doc/pin_order.csv and doc/pin_order_2.csv
+    make worst-paths   # the last sign-off run's worst paths, grouped by cause
+    make place-walker-region # the experiment that holds the walker under the LIST macros
+    make mutant-proofs # the proof that survivor 21 of the --seed 3 draw is equivalent
+                       # (about 20 min); make mutant-proofs-bad must see it fail twice
+    make model         # the Murphi models
+
+``make signoff SIGNOFF_FLAGS=--record`` also writes ``runs/signoff.csv`` from the run.
+``build/`` must be a link to a folder outside the checkout (for example under /var/cache).
+Run the sign-off in a checkout beside the locked files, so that its ``lock`` line compares
+them. Run 2.1-R1's ``make signoff`` took 77 min 0 s on 8 threads from a clean clone, three
+steppings, synthesis and layout included (about 11 min of it), and each ``--release`` run 22
+to 23 min beside it on 7 threads.

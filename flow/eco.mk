@@ -128,7 +128,7 @@ clock-report-b: $(ECO_CLOCK_REPORT)
 
 clock-report-c: $(ECO_C_CLOCK_REPORT)
 
-# picture of stepping B's layout with each round's cells highlighted, for the README
+# picture of stepping B's layout with each round's cells highlighted, for the release notes
 ECO_PICTURE := doc/images/release-2.0-b.png
 .PHONY: eco-picture
 eco-picture: $(ECO_FINAL)/6_final.def flow/picture_eco.tcl

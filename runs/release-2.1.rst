@@ -521,4 +521,5 @@ Open
 
 Release 2.1 is signed off and released at its three steppings on run 2.1-R1. Stepping C's
 margin is +8.9 ps at SS, on the LIST macro's chains into the walker, which already hold SLVT
-cells. Release 2.0's weak points stand, as the repository's overview lists them.
+cells. Release 2.0's weak points stand, as the Lufira-HMR release notes list them (Release
+2.1, Open weak points).
