@@ -563,8 +563,8 @@ check's report of release 1.1's stepping A (52.54% of 52,037.8 um2, 7,959 um2 of
        so the start would be about 54.0%.
      - Serious
      - Not made. The outline is frozen, and fewer contexts would remove function. The
-       cursor rule stays a stated restriction, and the specification and the README give
-       this reason.
+       cursor rule stays a stated restriction, and the specification and the release notes
+       (Restriction of releases 1.1 and 1.2) give this reason.
      - The floorplan check's utilization item, on every layout.
    * - E2
      - An outline committed as 292.8 x 184.7 um is not release 1.0's die of 292.842 x

@@ -15,7 +15,9 @@ and C (0.926 ns), signed off and released at the three steppings on one clean bu
 2.1-R1 of commit 7293ed8 (``runs/release-2.1.rst``, Closing run 2.1-R1). Its release commit,
 dddae44, adds only records and documents to 7293ed8. The targets table with run 2.1-R1's
 figures is in the README; the README's picture of stepping A is drawn from the final DEF
-that runs 2.0-F1, 2.0-F2, 2.0-R1 and 2.1-R1 made the same byte for byte.
+that runs 2.0-F1, 2.0-F2, 2.0-R1 and 2.1-R1 made the same byte for byte. Run 2.1-H1 built
+release 2.1 again from commit f939917, which changes only documents and comments after the
+release commit, with the same figures and DEFs (``runs/release-2.1.rst``, Run 2.1-H1).
 
 Changes in release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~

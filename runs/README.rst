@@ -322,6 +322,18 @@ router's marker count, and area is the standard-cell area.
      - 0
      - 0
      - 9,705.2 (sign-off's cell area)
+   * - Run 2.1-H1, the head after release 2.1, steppings A, B and C (see release-2.1.rst)
+     - f939917
+     - ``make signoff THREADS=8`` from a clean clone, record compared: SIGNOFF PASS at the
+       three steppings, own checks 27 of 27; the five routed DEFs equal to 2.1-R1's.
+       Figures of stepping C (stepping A: setup +33.5, hold +12.0; stepping B: setup +12.5,
+       hold +12.0)
+     - +8.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 9,705.2 (sign-off's cell area)
 
 Records
 -------
@@ -388,7 +400,8 @@ stepping B files and ``eco-c-records`` release 2.1's stepping C files.
   and copied by ``make eco-records``.
 - release-2.1.rst: stepping C of release 2.0's design at 0.926 ns, its start paths, rounds 1
   and 2, runs 2.1-C1 and 2.1-C2, the trial 2.1-P1, the mutant proofs' new run, the lock
-  lines of the earlier releases' commits and the closing run 2.1-R1.
+  lines of the earlier releases' commits, the closing run 2.1-R1 and run 2.1-H1, which built
+  release 2.1 again from the head after it.
 - release-2.1-start-paths-c.txt: the worst 300 setup paths of stepping B at 0.926 ns on run
   2.0-R1's sign-off extraction, grouped by ``scripts/group_paths.py``, written by ``make
   eco-start-paths-c``.

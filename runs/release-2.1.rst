@@ -516,10 +516,87 @@ the walker region experiment, none of which ``make signoff`` runs. Sign-off's no
 in the earlier runs: the RTL comparison rests 91 of 40,888 compare points on 20,000 random
 cycles and compares with ``scan_en`` held low, and the macro views are typical-only.
 
+Run 2.1-H1
+----------
+
+Run 2.1-H1 shows that the head after release 2.1 still builds what release 2.1 released. Its
+commit, f939917, differs from the release commit dddae44 only in documents and comments: the
+comments and ``reason`` texts of the three steppings' sign-off configurations and functional
+SDCs, the opening comments of ``flow/eco.tcl`` and ``flow/eco_route.tcl``, one comment in
+``flow/eco.mk``, the README, the new release notes, the integration guide and this record's
+Open section. The commit that adds this record changes documents only. Since ``flow/eco.tcl`` and ``flow/eco_route.tcl`` are inputs of the ECO and final routing
+stages, those stages ran anew on their changed text.
+
+The run was made on one clean clone of f939917 beside the locked files (copying them in
+changed nothing), with ``build/`` linked to an empty folder under /var/cache: ``make signoff
+THREADS=8``, without ``--record``, so that sign-off's ``record`` line compared every
+stepping's figures with ``runs/signoff.csv``. It ran alone on the machine from 14:41:00 to
+16:16:18 UTC on 2026-12-24, 95 min 18 s: synthesis, the three steppings' layouts, GDS and
+views by 14:53:46 (12 min 46 s); stepping A's sign-off from about 14:55 to 15:21, stepping
+B's from about 15:24 to 15:47 and stepping C's from about 15:50 to 16:14, each about 5 min
+longer than in run 2.1-R1, for a reason not traced. The ``--release`` runs were not made, and
+``runs/signoff.csv`` was not written; the clone's tracked files were unchanged at the end.
+
+It ended with every check passed, 27 of 27. Sign-off's lines::
+
+   signoff 1.6d: lufira_hmr_2 (block, asap7)
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff 1.6d: lufira_hmr_2_b (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       10 of 10 items passed, 318 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_2_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   signoff 1.6d: lufira_hmr_2_c (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       10 of 10 items passed, 290 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS lufira_hmr_2_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` found every figure of the three steppings equal to ``runs/signoff.csv``, and so to
+run 2.1-R1's: setup at SS +33.5, +12.5 and +8.9 ps, and the rest of the README's targets
+table. The own checks, from ``make signoff``'s summary: at each stepping the netlist's
+equivalence with the synthesized netlist (the final netlist at A, the ECO netlist at B and
+C), sign-off, scan shift, reset four-state, SLVT share, floorplan, views and pin order
+passed and the clock report was written, 9 of 9 at each.
+
+The five routed DEFs, SHA-256, equal run 2.1-R1's byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - SHA-256
+   * - Stepping A, final
+     - bdd4310049ea2c85...
+   * - Stepping B, round 1
+     - 34e3729a16819c04...
+   * - Stepping B, round 2
+     - baaa374199a0ee83...
+   * - Stepping C, round 1
+     - 62b9948f57aff892...
+   * - Stepping C, round 2
+     - 2e4f8408090025b8...
+
+What failed or went unchecked in run 2.1-H1: nothing failed. Not run in it: the
+``--release`` runs, ``make mutant-proofs``, the walk model (``make model``) and the walker
+region experiment, none of which ``make signoff`` runs; CI's test command ran separately on
+the commit that adds this record. Sign-off's notes stand as in run 2.1-R1: the RTL
+comparison rests 91 of 40,888 compare points on 20,000 random cycles and compares with
+``scan_en`` held low, and the macro views are typical-only.
+
 Open
 ----
 
-Release 2.1 is signed off and released at its three steppings on run 2.1-R1. Stepping C's
+Release 2.1 is signed off and released at its three steppings on run 2.1-R1, and run 2.1-H1
+built it again from the head after the release. Stepping C's
 margin is +8.9 ps at SS, on the LIST macro's chains into the walker, which already hold SLVT
 cells. Release 2.0's weak points stand, as the Lufira-HMR release notes list them (Release
 2.1, Open weak points).

@@ -27,6 +27,12 @@ the release commit, dddae44, adds only records and documents to 7293ed8. Times a
 sign-off's, setup at SS and hold at the worst of SS and FF, functional mode. ECO cell counts
 and spare cells are the flow's records of the same build, equal to the committed ones.
 
+The head differs from the release commit only in documents and comments. Run 2.1-H1, one
+clean `make signoff THREADS=8` of commit f939917 beside the locked files, shows that it builds
+what release 2.1 released: SIGNOFF PASS at the three steppings, `record` finding every figure
+equal to the table's (19, 20 and 20 of them), own checks 27 of 27, and the five routed DEFs
+equal to run 2.1-R1's byte for byte (`runs/release-2.1.rst`, Run 2.1-H1).
+
 | Target | Specification | Stepping A, 1.000 ns | Stepping B, 0.962 ns | Stepping C, 0.926 ns |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS (28 passed; `lock` 3 of 3; `record` written) | PASS (29 passed; `lock` 2 of 2; `frozen` 10 of 10 against stepping A's final DEF; goals 7 of 7; `record` written) | PASS (29 passed; `lock` 2 of 2; `frozen` 10 of 10 against stepping A's final DEF; goals 7 of 7; `record` written) |
@@ -38,7 +44,7 @@ and spare cells are the flow's records of the same build, equal to the committed
 | Throughput | 1 CplD beat per cycle | `cpld_rate_pct` = 100 | 100 | 100 |
 | In-order rate | 100 (`bench_min_inorder_rate_pct`) | `inorder_rate_pct` = 100 | 100 | 100 |
 | Latency | <= 10 cycles, +2 per list segment | 10 cycles, 2 per segment, 2 per crossing step | the same (no flop changes) | the same (no flop changes) |
-| Cells | at most 103,000 (limits) | 50,208 synthesized (49,975 without buffers and ties); 64,894 placed | the same netlist, 41 cells changed | the same netlist, 495 cells changed with stepping B's |
+| Cells | 48,000 planned; at most 103,000 (limits) | 50,208 synthesized (49,975 without buffers and ties); 64,894 placed | the same netlist, 41 cells changed | the same netlist, 495 cells changed with stepping B's |
 | Outline | 52%, about 1.6:1 | core 292.950 x 183.060 um, aspect 1.600 | frozen | frozen |
 | Die area | <= 55,720 um2 (limits' goal) | 55,702 um2 (297.270 x 187.380 um) | 55,702 um2 | 55,702 um2 |
 | SLVT share | <= 25% of cells | 0% | 0.06% (37 cells) | 0.61% (399 cells) |
