@@ -24,10 +24,11 @@ FUNC_SDC := constraints/lufira_hmr_func.sdc
 SHIFT_SDC := constraints/lufira_hmr_shift.sdc
 SIGNOFF := signoff/lufira_hmr_2.toml
 
-# RTL sources, from design.json where it exists
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+# RTL sources, from the design file where it exists
+DESIGN_FILE ?= design.json
+ifneq ($(wildcard $(DESIGN_FILE)),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("inc") or []))')
 else
 RTL_FILES := rtl/hmr_pkg.sv $(filter-out rtl/hmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES :=
@@ -54,7 +55,8 @@ ci: bench-ci synth equivalence sdc place_global place equivalence-scan early che
 .NOTPARALLEL: ci
 
 # layout, checks and views, then the stamps that decide which stages to redo
-include flow/flow.mk flow/backend.mk flow/checks.mk flow/eco.mk flow/views.mk flow/final.mk flow/walker_region.mk
+include flow/flow.mk flow/backend.mk flow/checks.mk flow/eco.mk flow/views.mk flow/final.mk flow/walker_region.mk \
+	flow/release22.mk
 include flow/stamps.mk
 
 SIGNOFF_JOBS ?= $(THREADS)
@@ -219,11 +221,15 @@ if [ $$failed -gt 0 ]; then echo "$$failed of $$total checks did not pass"; exit
 echo "every check passed: $$total of $$total"
 endef
 
+# Release 2.2 is the head's release: make signoff builds release 2.1's three layouts as the
+# bases of its ECOs and signs off release 2.2's levels (flow/release22.mk).
+signoff: signoff-22
+
 # release 2.1 from a clean checkout: synthesis, the layout to its routed views, the spare
 # cells, stepping A's final layout, stepping B's ECO rounds on it, stepping C's rounds on
 # stepping B's, the three steppings' GDS and views, then every check of each stepping
-.PHONY: signoff-a signoff-b signoff-c
-signoff: final-views
+.PHONY: signoff-2.1 signoff-a signoff-b signoff-c
+signoff-2.1: final-views
 	$(call run_signoff,A B C)
 
 signoff-a: final-views

@@ -24,6 +24,13 @@ $(SPARES_DIR)/6_2_spares.odb: | $(spares_inputs)
 	env ECO_START=$(FLOW_DIR) ECO_STAGE=6_final ECO_RESULTS=$(SPARES_DIR) THREADS=$(THREADS) \
 	  $(ROUTER) -no_init -exit flow/eco_spares.tcl 2>&1 | tee $(SPARES_DIR)/logs/spares.log; exit $${PIPESTATUS[0]}
 
+# The list of every spare cell and tie cell of release 2.0's layout, which the later releases
+# keep, copied into runs/ to be committed: make spare-records
+.PHONY: spare-records
+spare-records: $(SPARES_DIR)/6_2_spares.odb
+	cp $(SPARES_DIR)/reports/spares.csv runs/release-2.0-spares.csv
+	cp $(SPARES_DIR)/reports/spares_summary.txt runs/release-2.0-spares-summary.txt
+
 # routing of the spares' tie nets, fill, extraction and the final views
 final: $(FINAL_LAYOUT) $(FINAL_LAYOUT_GDS)
 final_route_inputs = $(SPARES_DIR)/6_2_spares.odb $(FLOW_DIR)/6_final.odb flow/eco_route.tcl $(BACKEND_COMMON)

@@ -34,6 +34,23 @@ foreach file [split [expr {[info exists ::env(PICTURE_LISTS)] ? $::env(PICTURE_L
   incr group
 }
 
+# Highlight the nets named in PICTURE_NETS, a file of net names, in the next colour
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  set channel [open $::env(PICTURE_NETS)]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  set count 0
+  foreach name $names {
+    if {$name eq ""} continue
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+      error "$::env(PICTURE_NETS) names net $name, which the layout does not hold"
+    }
+    gui::highlight_net $name $group
+    incr count
+  }
+  puts "highlight group $group: $count nets from $::env(PICTURE_NETS)"
+}
+
 # Hide the supply nets, the routing layers and the fillers, so that the cells, macros and
 # highlights show
 foreach control {Nets/Power Nets/Ground Misc/Instances/Names Misc/Instances/Pins {Instances/Physical/Fill cell}} {
