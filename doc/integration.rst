@@ -550,8 +550,8 @@ entries do not continue each other, and every PRP list, are laid out as in relea
 Spare cells
 ~~~~~~~~~~~
 
-The block holds 638 spare cells and 51 tie cells for later metal-only changes, 1.00% of its
-cells, in clusters of about 12 that share one tie cell. Half of the clusters lie on a grid
+The block holds 638 spare cells and 51 tie cells for later metal-only changes, 0.99% of its
+64,205 standard cells, in clusters of about 12 that share one tie cell. Half of the clusters lie on a grid
 over the logic band and the others around the list walker, the classifier and the completion
 builder, the units most likely to change.
 
@@ -622,8 +622,14 @@ builder, the units most likely to change.
 Every spare has its inputs tied low and its outputs open, and the gates are do-not-touch.
 The spare flops have their data and clock pins tied low, so they are untimed until a change
 connects them, and the clock report counts them apart. The names begin with ``spare_`` and
-give the region and cluster, and ``runs/release-1.1-spares.csv`` lists every one with its
-place. ``doc/images/release-1.1-spares.png`` shows them in green. The kit has no
+give the region and cluster. Release 2.0 placed them anew in its own outline, and releases
+2.1 and 2.2 keep them where they are: ``runs/release-2.0-spares.csv`` lists every one with its
+master and place, and ``runs/release-2.0-spares-summary.txt`` counts them by kind and region
+(both written by ``make spare-records`` from the spare stage's report). Release 1.1's list
+and picture (``runs/release-1.1-spares.csv``, ``doc/images/release-1.1-spares.png``) are of
+the older outline. Every spare of the signed-off layouts is still free: release 2.2's ECO
+takes 85 of them, but its layouts miss timing and are not signed off (Lufira-HMR release
+notes, Release 2.2). The kit has no
 multiplexer cell, so a multiplexer takes the AO22 and inverter of one cluster, wired in
 metal.
 
