@@ -215,7 +215,8 @@ Requests on RX
 
 The block supports MRd and MWr with 3DW and 4DW headers and lengths up to 1024 dwords.
 A TLP with any other Fmt or Type (locked reads, messages, completions, TLP prefixes) is
-dropped up to its ``rx_tlast`` and gets no completion. The 10-bit tag is
+dropped up to its ``rx_tlast`` and gets no completion, except for the requests that
+release 2.2 answers (see Unsupported requests). The 10-bit tag is
 {T9, T8, Tag[7:0]}. Address bits 1 and 0 are taken as 0.
 
 .. list-table::
@@ -257,6 +258,65 @@ dropped up to its ``rx_tlast`` and gets no completion. The 10-bit tag is
 
 A request must not cross a 4 KB address boundary, as PCIe requires. The block does not
 check this.
+
+Unsupported requests
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 answers the non-posted requests that the block does not support, as PCIe
+asks of a completer (PCI Express Base Specification, Request Handling Rules). Its RTL is
+release 2.1's with the patch ``eco/rtl.patch``. Release 2.1's layouts drop these requests
+like every other TLP that is not an MRd or MWr, and no layout of release 2.2 is signed off
+yet (Lufira-HMR release notes, Release 2.2).
+
+A request of one of the types below, with a Length that the table allows, is accepted as a
+read that matches no window, whatever its address and whether or not ``rx_tuser[129]`` (the
+configuration flag) is set. It gets one Cpl beat with Status Unsupported Request, Length 0,
+``tx_tkeep`` 0, and the Requester ID, tag, TC and attributes of the request. Its Byte
+Count is given in the table and its Lower Address is 0 (PCI Express Base Specification,
+Completion Rules). It keeps RX order with the reads, takes one CplH credit and one TX slot,
+and leaves within the read latency of 10 cycles. Its payload beats, if any, are dropped up
+to ``rx_tlast``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 16 34
+
+   * - Request
+     - Fmt; Type
+     - Lengths
+     - Byte Count of the Cpl
+   * - IORd, IOWr
+     - 000, 010; 00010
+     - 1
+     - 4
+   * - CfgRd0, CfgWr0, CfgRd1, CfgWr1
+     - 000, 010; 00100, 00101
+     - 1
+     - 4
+   * - FetchAdd, Swap
+     - 010, 011; 01100, 01101
+     - 1, 2
+     - Length x 4 (the operand size)
+   * - CAS
+     - 010, 011; 01110
+     - 2, 4, 8
+     - Length x 2 (the operand size)
+
+Any other Length of these types makes a malformed TLP, which is dropped with no
+completion, as is every other TLP that is not an MRd or MWr.
+
+The block does not check the following malformed cases, each of which gets Unsupported
+Request as above: an I/O or configuration request with a 4DW header (Fmt 001 or 011), an
+AtomicOp whose address is not aligned to its operand size, and a TC other than 0 on an
+I/O, configuration or AtomicOp request. The TC of the request is returned unchanged.
+
+A locked read (MRdLk, Type 00001) is still dropped with no completion, which PCIe does not
+allow of a completer that does not support locked requests. A CplLk (Type 01011) needs a
+locked bit to reach the completion builder, and in release 2.1's layouts no flop carries
+it: synthesis removed the Type and Fmt flops of the header slots and of the head
+register, which nothing read, and the kind bits of a header have no free code. The answer
+needs three added flops, a locked bit in each of the two header slots and in the head
+register, so it waits for a release that may add cells.
 
 Completions on TX
 ~~~~~~~~~~~~~~~~~

@@ -163,3 +163,43 @@ $(foreach stepping,$(R22_STEPPINGS),$(eval $(call release22_signoff_checks,$(ste
 # check of each stepping
 signoff-22: release22-bases release22-synth release22-eco release22-views
 	$(call run_signoff,$(R22_STEPPINGS))
+
+# bench of the patched copies, and in CI their mutants and coverage as well
+SIGNOFF_22 := signoff/lufira_hmr_22.toml
+.PHONY: bench-22 bench-22-ci
+bench-22: $(R22_DESIGN)
+	signoff run $(SIGNOFF_22) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff-bench-22
+
+bench-22-ci: $(R22_DESIGN)
+	signoff run $(SIGNOFF_22) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench-22-ci
+
+# The ECO records of each stepping, copied into runs/ to be committed: the gates on their
+# spares, the spares used and left, the summary and the worst setup path through the ECO
+define release22_record_rule
+release22-records-$(1): $(call r22_views,$(1))
+	{ head -1 $(call r22_dir,$(1))/reports/metal_eco_cells.csv; tail -n +2 $(call r22_dir,$(1))/reports/metal_eco_cells.csv; } \
+	  > runs/release-2.2-eco-$(2)-cells.csv
+	cp $(call r22_dir,$(1))/reports/metal_eco_spares.txt runs/release-2.2-eco-$(2)-spares.txt
+	cp $(call r22_dir,$(1))/reports/metal_eco_summary.txt runs/release-2.2-eco-$(2)-summary.txt
+	{ echo "# the worst setup path at SS through the ECO's spares, from $(call r22_dir,$(1))/reports/metal_eco_paths.rpt"; \
+	  sed -n '/^== func_slow max/,/slack/p' $(call r22_dir,$(1))/reports/metal_eco_paths.rpt; } \
+	  > runs/release-2.2-eco-$(2)-worst-path.txt
+	grep -q slack runs/release-2.2-eco-$(2)-worst-path.txt
+.PHONY: release22-records-$(1)
+endef
+$(eval $(call release22_record_rule,A22,a))
+$(eval $(call release22_record_rule,B22,b))
+$(eval $(call release22_record_rule,C22,c))
+release22-records: $(foreach stepping,$(R22_STEPPINGS),release22-records-$(stepping))
+
+# picture of stepping A's ECO layout with the spares that the change uses and the nets that
+# it reconnects highlighted
+R22_PICTURE := doc/images/release-2.2-a.png
+.PHONY: release22-picture
+release22-picture: $(call r22_views,A22)
+	grep -v '^#\|^gate,' $(call r22_dir,A22)/reports/metal_eco_cells.csv | cut -d, -f3 | sort -u > $(call r22_dir,A22)/picture_cells.txt
+	awk '$$1 == "net" { print $$2 } $$1 == "connect" || $$1 == "move" { print $$4 }' $(call r22_dir,A22)/metal_eco_plan.txt \
+	  | grep -v '^spare_low_' | sort -u > $(call r22_dir,A22)/picture_nets.txt
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call r22_dir,A22)/6_final.def PICTURE_PNG=$(R22_PICTURE) PICTURE_WIDTH=1200 \
+	  PICTURE_LISTS=$(call r22_dir,A22)/picture_cells.txt PICTURE_NETS=$(call r22_dir,A22)/picture_nets.txt \
+	  openroad -gui -no_splash -no_init flow/picture_eco.tcl

@@ -34,16 +34,28 @@ bench = design["bench"]
 bench["files"] = [patched(path) for path in bench["files"]]
 bench["inc"] = [f"{copies}/{path}" for path in bench.get("inc") or []]
 
-# Add the new runs after release 2.1's
+# Change and add runs: "OLD => NEW" takes the place of a run of release 2.1, and a line
+# without an arrow adds a run after them
 if options.plusargs:
-    added = [line.strip() for line in open(options.plusargs) if line.strip() and not line.startswith("#")]
-    if not added:
+    lines = [line.strip() for line in open(options.plusargs) if line.strip() and not line.startswith("#")]
+    if not lines:
         sys.exit(f"release22_design: {options.plusargs} lists no run")
-    repeated = [run for run in added if run in bench["plusargs"]]
-    if repeated:
-        sys.exit(f"release22_design: runs already in the design file: {' '.join(repeated)}")
-    bench["plusargs"] = bench["plusargs"] + added
-    print(f"release22_design: {len(added)} runs added to {len(bench['plusargs']) - len(added)}")
+    runs = list(bench["plusargs"])
+    changed = added = 0
+    for line in lines:
+        if "=>" in line:
+            old, new = (part.strip() for part in line.split("=>", 1))
+            if old not in runs:
+                sys.exit(f"release22_design: no run '{old}' to change")
+            runs[runs.index(old)] = new
+            changed += 1
+        else:
+            runs.append(line)
+            added += 1
+    if len(set(runs)) != len(runs):
+        sys.exit("release22_design: a run is listed twice")
+    bench["plusargs"] = runs
+    print(f"release22_design: {changed} runs changed and {added} added, {len(runs)} in all")
 
 with open(options.out, "w") as channel:
     json.dump(design, channel, indent=2)
