@@ -51,7 +51,8 @@ include tools/tools.mk
 # Checks that run on every landing, in this order
 # The layout stops after detailed placement, which the floorplan and pin checks read.
 ci: bench-ci synth equivalence sdc place_global place equivalence-scan early check_floorplan check_floorplan_bad \
-	pin-order-check pin-order-check-bad reset_xcheck reset_xcheck_bad scan_shift scan_shift_bad vt_share vt_share_bad
+	pin-order-check pin-order-check-bad reset_xcheck reset_xcheck_bad scan_shift scan_shift_bad vt_share vt_share_bad \
+	bench-22-ci release22-equivalence
 .NOTPARALLEL: ci
 
 # layout, checks and views, then the stamps that decide which stages to redo

@@ -76,9 +76,9 @@
 +
 +  // Rewrite the header of a TLP whose Type is not a memory request, so that the classifier's
 +  // read of an unsupported request gives Lower Address 0 and the Byte Count of its completion,
-+  // because the head register keeps no Type bits. Address bits 6:2 go to 0, First BE gets bits
-+  // 0 and 3 and Last BE bit 3, and a CAS, whose operands are half its length, takes half its
-+  // length. Only Type bits 3 to 1 are decoded for this, to keep the decode short on the RX
++  // because the head register keeps no Type bits. Bits 6:2 of header dwords 2 and 3 go to 0,
++  // which clears address bits 6:2 in either header form, First BE gets bits 0 and 3 and Last BE
++  // bit 3, and a CAS, whose operands are half its length, takes half its length. Only Type bits 3 to 1 are decoded for this, to keep the decode short on the RX
 +  // inputs, so the rewrite also reaches TLPs that are dropped, whose headers are never read.
 +  always_comb begin
 +    request_user = rx_tuser;
