@@ -145,8 +145,8 @@ signoff_config.C22 := signoff/lufira_hmr_22_c.toml
 define release22_signoff_checks
 signoff_checks.$(1) := equivalence signoff scan_shift reset_xcheck vt_share check_floorplan clock-report views pin-order
 signoff_command.$(1).equivalence = $(MAKE) --no-print-directory release22-equivalence-$(1)
-signoff_command.$(1).signoff = flock $(BUILD)/signoff.lock signoff run $(signoff_config.$(1)) -j $(SIGNOFF_JOBS) \
-	$(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full-$(r22_name.$(1))22
+signoff_command.$(1).signoff = flock $(BUILD)/signoff.lock signoff run $(signoff_config.$(1)) -j $$(SIGNOFF_JOBS) \
+	$$(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full-$(r22_name.$(1))22
 signoff_command.$(1).scan_shift = $(MAKE) --no-print-directory scan_shift SCAN_SHIFT_NETLIST=$(call r22_dir,$(1))/6_final.v \
 	CHECKS_DIR=$(BUILD)/checks/$(1)
 signoff_command.$(1).reset_xcheck = $(check_env) tests/xcheck/run.sh $(BUILD)/checks/$(1)/reset_xcheck $(R22_SRC)/rtl
@@ -158,10 +158,10 @@ signoff_command.$(1).pin-order = $(MAKE) --no-print-directory pin-order-check PI
 endef
 $(foreach stepping,$(R22_STEPPINGS),$(eval $(call release22_signoff_checks,$(stepping))))
 
-# release 2.2 from a clean checkout: release 2.1's three bases, their DEFs checked, the
-# patched copies and their synthesis, the three ECOs with their GDS and views, then every
+# release 2.2 from a clean checkout: release 2.1's three bases, their DEFs checked and the
+# check seen to stop on a changed copy, the patched copies and their synthesis, the three ECOs with their GDS and views, then every
 # check of each stepping
-signoff-22: release22-bases release22-synth release22-eco release22-views
+signoff-22: release22-bases release22-bases-bad release22-synth release22-eco release22-views
 	$(call run_signoff,$(R22_STEPPINGS))
 
 # bench of the patched copies, and in CI their mutants and coverage as well
