@@ -9,7 +9,8 @@ with their reasons, and C3 records a restriction of the completion bank. D1 to D
 W3 were found in the change of release 1.1. E1 to E4 were found in a stored-end change that
 was reviewed and not made in release 1.2, and G1 to G8 in the plan of release 2.0, which
 makes that change on an outline of its own. H1 to H3 were found in a hardware rule for LIST
-rewrites that was reviewed and not made. A bench run is named by its ``+test`` plusarg,
+rewrites that was reviewed and not made, and J1 to J4 in the plan of release 2.2, a
+metal-only ECO for Unsupported Request. A bench run is named by its ``+test`` plusarg,
 followed by the case inside it. The bench checks every beat against the reference model
 (tb/hmr_reference.sv), and the protocol models in model/ run with ``make model``.
 
@@ -796,3 +797,77 @@ The same review found sound the walker's clear of in-flight cursor writes on a r
 after a LIST write that the write path does not hold, and the spare-cell count, since the
 twelve ORs and their decode fit in three or four spare clusters with no flop or scan change.
 The spare cells stay free for a later change.
+
+Review of release 2.2's plan
+----------------------------
+
+Release 2.2 answers unsupported non-posted requests with a Cpl of Status Unsupported
+Request, as a metal-only ECO on release 2.1's three routed databases (Lufira-HMR interface,
+Unsupported requests). One review of the plan found J1 to J4. The bench cases named below
+are those of release 2.2's bench, ``eco/tb.patch``, whose ``unsupported`` test runs in the
+windows run (``+test=windows,unsupported``) because sign-off takes at most 12 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - J1
+     - A FetchAdd (Length 1) at 0x8000_0048 in the SQ window gets Byte Count 4 but Lower
+       Address 0x48, because the walker queue rebuilds Lower Address from
+       ``read_address[6:0]`` and drops ``read_entry.first_address``. The same FetchAdd in a
+       data window keeps ``read_walk``, so the walk moves the context's cursor and the SSD
+       gets a CplD with stale bytes or Completer Abort. Equivalence cannot see this, since
+       synthesis removes a forced field that nothing reads.
+     - Serious
+     - The RX port rewrites the header bits that become ``read_address[6:2]`` and the byte
+       enables, and the classifier closes the bank and data windows, so the unchanged
+       priority gives the failed entry with ``read_walk`` low.
+     - ``unsupported``: a FetchAdd at SQ offset 0x48, a CAS of Length 8 at offset 0x30 in
+       the SQ window and in all 12 data windows, a CfgRd0 with First BE 1100 and a 4DW
+       CfgRd1, each with Lower Address 0 and the table's Byte Count; and AtomicOps between
+       in-order reads of a three-line list, whose data must keep its order. A scratch copy
+       of the RTL that keeps the walk for these requests fails the second case.
+   * - J2
+     - At 0.926 ns the window compare into the walker queue started stepping C at +2.1 ps,
+       and a spare gate at the end of that cone costs about 25 to 40 ps.
+     - Serious
+     - The classifier gates the window enables with the head register's register-kind
+       bit. The review took the head register to hold Fmt and Type, but synthesis removed
+       those flops, so the decode stands ahead of the slot registers on the RX inputs, where
+       it misses setup by 182.3, 203.9 and 224.8 ps at the three steppings in run 2.2-R1.
+       The gate itself, from the head register's bit through spare cells to each enable,
+       costs the compare into the walker queue up to 61.4 ps at stepping A
+       (``runs/release-2.2.rst``).
+     - The flow's timing of each ECO and the setup item of ``lufira_hmr_22``, ``_22_b``
+       and ``_22_c``, which fail. The three steppings stay at release 2.1.
+   * - J3
+     - The locked windows run sends a legal CfgRd0 (tag 5, 0x8000_0000) and expects it
+       dropped, so a release 2.2 configuration that names ``design.json`` fails that run on
+       the ECO netlist, and ``rtl`` compares with the unpatched RTL.
+     - Moderate
+     - Make writes release 2.2's design file, ``build/release22/design.json``, beside the
+       patched copies, and the bench patch checks that CfgRd0 as a UR completion.
+     - ``windows``, the CfgRd0 of tag 5 against its Cpl header written out from the
+       specification. Run 2.2-D1 shows the fault itself: release 2.1's bench fails the
+       windows run on the ECO layout (``runs/release-2.2.rst``).
+   * - J4
+     - An MRdLk from the SSD is still dropped, so the SSD meets the same completion
+       timeout.
+     - Moderate
+     - No flop of the layout can carry a locked bit to the completion builder, so the
+       drop stays and the specification states it as a deviation from PCIe, with the three
+       flops that a CplLk would need (Lufira-HMR interface, Unsupported requests).
+     - ``unsupported``, every Fmt and Type at ten Lengths, which expects MRdLk dropped with
+       and without the configuration flag.
+
+The same review found sound the RX decode on the data side of the slot multiplexers, which
+leaves the ``rx_tvalid`` push tree untouched, the new types never setting the write kind,
+the Byte Count through the walker queue, credits, TX slot, order, latency, stalls, reset and
+scan, the encodings and Byte Counts of the table, the base DEF hashes and ``[frozen]`` with
+``base_layers``. It noted that the integration guide's spare list was release 1.1's, which
+does not describe release 2.x's spares (Lufira-HMR integration, Spare cells).

@@ -645,8 +645,9 @@ Restrictions
 ------------
 
 These are the design's stated restrictions, each in the section named. They stand in release
-2.1 as in releases 2.0 and 1.2; releases 1.1 and 1.2 had one more, the cursor rule, which
-release 2.0 lifts (Lufira-HMR release notes, Restriction of releases 1.1 and 1.2).
+2.1 as in releases 2.0 and 1.2, and release 2.2 answers part of the one on dropped TLPs.
+Releases 1.1 and 1.2 had one more, the cursor rule, which release 2.0 lifts (Lufira-HMR
+release notes, Restriction of releases 1.1 and 1.2).
 
 - The latency rule's list segment is one 64-byte list line per walk step, so a 4 KB PRP list
   page is 64 segments and a 256-byte SGL segment is 4 (Lufira-HMR interface, Latency and
@@ -664,6 +665,15 @@ release 2.0 lifts (Lufira-HMR release notes, Restriction of releases 1.1 and 1.2
 - While three or more reads that fail after their first chunk wait for bank issue, no
   further read is taken, so a stream of such reads is held to fewer than 512 outstanding
   (Lufira-HMR interface, Ordering and shared resources).
+- Every TLP other than an MRd or MWr is dropped with no completion in the signed-off
+  layouts, non-posted requests of I/O, configuration and AtomicOp type included, so the SSD
+  meets its completion timeout on them. Release 2.2 answers them with Unsupported Request,
+  but its layouts are not signed off (Lufira-HMR interface, Unsupported requests; Lufira-HMR
+  release notes, Release 2.2).
+- A locked read (MRdLk) is dropped with no completion in release 2.2 as well, a deviation
+  from PCIe that needs added flops to mend, and release 2.2 does not check a 4DW I/O or
+  configuration header, an unaligned AtomicOp or a TC other than 0, which get Unsupported
+  Request (Lufira-HMR interface, Unsupported requests).
 - The completion-entry bank's contents cannot be read at the ports: a read through the CQ
   window gets Unsupported Request (Lufira-HMR design review, C3; Lufira-HMR interface,
   Failed reads).
@@ -685,12 +695,26 @@ example under /var/cache).
 ::
 
     make ci            # the test command that CI runs: bench, mutants and coverage, synthesis,
-                       # equivalence, constraints, layout through detailed placement, checks
-    make signoff       # the three steppings from a clean checkout:
+                       # equivalence, constraints, layout through detailed placement, checks,
+                       # and release 2.2's bench, mutants, coverage, synthesis and equivalence
+    make signoff       # release 2.2 from a clean checkout (signoff-22): release 2.1's three
+                       # layouts as bases, their DEFs checked, the patched copies and their
+                       # synthesis, the three metal-only ECOs with GDS and views, then the
+                       # sign-off run and own checks of levels A22, B22 and C22
+    make signoff-2.1   # release 2.1's three steppings from a clean checkout:
                        # synthesis, layout, spares, final layout, stepping B's ECO rounds,
                        # stepping C's rounds on stepping B, GDS and views of each stepping,
                        # then the sign-off run and own checks of steppings A, B and C
-    make signoff-a     # the same for stepping A alone (signoff-b, signoff-c: B or C alone)
+    make signoff-a     # release 2.1's stepping A alone (signoff-b, signoff-c: B or C alone)
+    make release22-sources # the patched copies in build/release22/src and their design file
+    make bench-22      # release 2.2's bench on the patched copies (bench-22-ci: with mutants
+                       # and coverage)
+    make release22-bases # the three bases' DEFs against eco/base.sha256
+    make release22-bases-bad # the same check on a copy with one cell moved, which must stop
+    make release22-eco # the three metal-only ECOs and their GDS, in build/release22/eco-A, B, C
+    make release22-records # each ECO's cells, spares, summary and worst path, into runs/
+    make release22-picture # doc/images/release-2.2-a.png, with the ECO's cells and nets
+    make spare-records # runs/release-2.0-spares.csv and its summary, from the spare stage
     make outline       # the outline that the synthesized netlist gives, with its spares
     make place_paths   # the placed layout's worst setup paths, grouped by cause
     make final         # stepping A's final layout with its spare cells, and its GDS

@@ -7,6 +7,52 @@ the run that gave it; the run records in ``runs/`` hold the runs themselves
 (``runs/README.rst``). How to rebuild each release from its commit is in the README,
 Releases, and in `Rebuilding the earlier releases`_ below.
 
+Release 2.2 (not signed off)
+----------------------------
+
+Release 2.2 answers the non-posted requests that release 2.1 drops, IORd, IOWr, CfgRd0,
+CfgWr0, CfgRd1, CfgWr1, FetchAdd, Swap and CAS of a legal Length, with one Cpl of Status
+Unsupported Request (Lufira-HMR interface, Unsupported requests). It is made as a metal-only
+ECO on release 2.1's three routed databases, with release 2.0's spare cells. Its RTL and bench
+are patches in ``eco/`` that make applies to copies, and its levels are
+``signoff/lufira_hmr_22.toml``, ``_22_b.toml`` and ``_22_c.toml``. It is not signed off and
+not released: its ECO layouts miss setup at every stepping, so the three steppings stay at
+release 2.1 (``runs/release-2.2.rst``).
+
+Changes in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL patch ``eco/rtl.patch`` decodes the requests at the RX port's start beat, marks
+  them as reads of no window, rewrites the header bits that give Lower Address 0 and the
+  Byte Count of the table, and closes the bank and data windows in the classifier.
+- The bench patch ``eco/tb.patch`` adds the ``unsupported`` test to the windows run and
+  turns that run's CfgRd0 into a UR check. Release 2.2's design file is written by make
+  beside the patched copies.
+- ``flow/eco_metal.tcl`` with ``scripts/metal_eco_plan.py`` makes the ECO on each stepping's
+  release 2.1 database: 85 spares reconnected, 165 nets rerouted on M2 to M7, every cell,
+  fill cell and grid shape unchanged, checked by the stage itself and by sign-off's
+  ``frozen`` check with ``base_layers``.
+- ``make signoff`` signs off release 2.2. ``make signoff-2.1`` signs off release 2.1, whose
+  scripts and files the head keeps unchanged.
+- The integration guide points to release 2.0's spare list, ``runs/release-2.0-spares.csv``,
+  which the later releases keep; it pointed to release 1.1's.
+- The design review holds J1 to J4, the review of release 2.2's plan.
+
+Open in release 2.2
+~~~~~~~~~~~~~~~~~~~
+
+- Setup misses at all three levels. The decode of Fmt, Type and Length has to stand on the
+  RX inputs ahead of the header slots, because synthesis removed the Type and Fmt flops
+  behind them, and no flop may be added or used. Three plans of the ECO missed by 160 to
+  480 ps (``runs/release-2.2.rst``, Three attempts).
+- A locked read (MRdLk) is still dropped, a stated deviation from PCIe, since no flop of the
+  layout carries a locked bit (Lufira-HMR interface, Unsupported requests).
+- The malformed cases that the block does not check (a 4DW I/O or configuration header, an
+  unaligned AtomicOp, a TC other than 0) get UR.
+- In release 2.1's bench, the ``resets`` and ``credits`` runs check their first transfer
+  after the reset before the intended one, since their wait for a requested reset returns
+  at once. The locked bench is not mended; release 2.2's new test waits for ``rst_n``.
+
 Release 2.1
 -----------
 

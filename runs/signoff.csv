@@ -81,6 +81,57 @@ lufira_hmr_2,setup_slack_ns,0.033524
 lufira_hmr_2,synth_cells,50208
 lufira_hmr_2,timed_endpoints,56054
 lufira_hmr_2,wire_length_um,990474
+lufira_hmr_22,bench_cpld_rate_pct,100
+lufira_hmr_22,bench_crossing_step_cycles,2
+lufira_hmr_22,bench_inorder_rate_pct,100
+lufira_hmr_22,bench_read_latency_cycles,10
+lufira_hmr_22,bench_segment_step_cycles,2
+lufira_hmr_22,cell_area_um2,9706.15
+lufira_hmr_22,core_area_um2,53627.4
+lufira_hmr_22,die_area_um2,55702.5
+lufira_hmr_22,excepted_endpoints,0
+lufira_hmr_22,exceptions,2
+lufira_hmr_22,hold_slack_ns,0.012008
+lufira_hmr_22,period_ns,1
+lufira_hmr_22,power_mw,169.222
+lufira_hmr_22,setup_slack_ns,-0.182339
+lufira_hmr_22,synth_cells,50351
+lufira_hmr_22,timed_endpoints,56054
+lufira_hmr_22,wire_length_um,994955
+lufira_hmr_22_b,bench_cpld_rate_pct,100
+lufira_hmr_22_b,bench_crossing_step_cycles,2
+lufira_hmr_22_b,bench_inorder_rate_pct,100
+lufira_hmr_22_b,bench_read_latency_cycles,10
+lufira_hmr_22_b,bench_segment_step_cycles,2
+lufira_hmr_22_b,cell_area_um2,9705.96
+lufira_hmr_22_b,core_area_um2,53627.4
+lufira_hmr_22_b,die_area_um2,55702.5
+lufira_hmr_22_b,excepted_endpoints,0
+lufira_hmr_22_b,exceptions,2
+lufira_hmr_22_b,hold_slack_ns,0.012007
+lufira_hmr_22_b,period_ns,0.962
+lufira_hmr_22_b,power_mw,172.733
+lufira_hmr_22_b,setup_slack_ns,-0.203928
+lufira_hmr_22_b,synth_cells,50351
+lufira_hmr_22_b,timed_endpoints,56054
+lufira_hmr_22_b,wire_length_um,994943
+lufira_hmr_22_c,bench_cpld_rate_pct,100
+lufira_hmr_22_c,bench_crossing_step_cycles,2
+lufira_hmr_22_c,bench_inorder_rate_pct,100
+lufira_hmr_22_c,bench_read_latency_cycles,10
+lufira_hmr_22_c,bench_segment_step_cycles,2
+lufira_hmr_22_c,cell_area_um2,9705.18
+lufira_hmr_22_c,core_area_um2,53627.4
+lufira_hmr_22_c,die_area_um2,55702.5
+lufira_hmr_22_c,excepted_endpoints,0
+lufira_hmr_22_c,exceptions,2
+lufira_hmr_22_c,hold_slack_ns,0.012051
+lufira_hmr_22_c,period_ns,0.926
+lufira_hmr_22_c,power_mw,176.334
+lufira_hmr_22_c,setup_slack_ns,-0.224785
+lufira_hmr_22_c,synth_cells,50351
+lufira_hmr_22_c,timed_endpoints,56054
+lufira_hmr_22_c,wire_length_um,995002
 lufira_hmr_2_b,bench_cpld_rate_pct,100
 lufira_hmr_2_b,bench_crossing_step_cycles,2
 lufira_hmr_2_b,bench_inorder_rate_pct,100
