@@ -7,9 +7,9 @@ configuration requests and the three AtomicOps, with one Cpl of Status Unsupport
 2.1's three routed databases, with the spare cells that release 2.0 placed. The ECO keeps
 every cell, fill cell and power-grid shape of its base, reconnects 85 spares and reroutes
 165 nets, and its netlist is proved equivalent to the patched RTL's at all three steppings.
-It misses setup at every stepping, by 182 ps at stepping A on sign-off's extraction and by
-212 to 252 ps at the three on the flow's, because the decode has to stand on the RX inputs
-ahead of the header slots, so release 2.2 is not signed off and the three steppings stay at
+It misses setup at every stepping, by 182.3, 203.9 and 224.8 ps at steppings A, B and C on
+sign-off's extraction in run 2.2-R1, because the decode has to stand on the RX inputs ahead
+of the header slots, so release 2.2 is not signed off and the three steppings stay at
 release 2.1.
 
 The patches and the bench
@@ -382,4 +382,5 @@ CI of the head
 coverage and mutants: every mutant and every control mutant killed, 100% of lines and 98.6%
 of branches, ``cpld_rate_pct`` 100, ``inorder_rate_pct`` 100 and a read latency of 10
 cycles; ``make release22-equivalence`` proved the patched netlist equal to the patched RTL
-in 17 s.
+in 17 s. ``.ci/run`` on a clean clone of commit 32b9b15, which adds only records and
+documents to af8537b, passed in 13 min 11 s on 8 threads.
