@@ -132,8 +132,8 @@ byte at offset b in bits 32n+8b+7 to 32n+8b, and the same holds for ``rx_tdata``
 Streams
 -------
 
-Both streams follow AXI4-Stream. Once ``tx_tvalid`` is 1, it stays 1 with the same beat
-until that beat transfers, except when a reset drops the beat. ``rx_tready`` and
+Both streams follow AXI4-Stream. Once ``tx_tvalid`` is 1, it stays 1 with the same beat,
+every lane of ``tx_tdata`` included, until that beat transfers, except when a reset drops the beat. ``rx_tready`` and
 ``tx_tvalid`` come from flops, so neither depends on an input in the same cycle. The block
 does not rely on ``rx_tvalid`` staying high until a transfer, and gaps between the beats of
 one TLP are allowed. ``rx_tready`` can be 0 at any time, also in the middle of a TLP.
@@ -765,7 +765,7 @@ stored end (see List walk).
 A configuration register write takes effect in RX order, when it leaves the classifier.
 Every TLP accepted after it sees the new value, and windows are matched with the values
 in force when the TLP is classified. Reads accepted earlier can still be walking, so a
-write to a context's registers or to the LIST window while reads of that context are
+write to a context's registers or to the LIST window's registers while reads of that context are
 outstanding gives undefined results for those reads. ``COMPLETER_ID`` and the doorbell
 address are applied when a beat is built, so change them only while no read or doorbell is
 outstanding.
@@ -932,8 +932,8 @@ passed, the result does not depend on the cursor, only the number of steps does.
 
 After a walk that found a hit, the cursor is left at the last line that the walk read,
 which is the hit's line unless the read crossed into further lines (see Runs and
-crossings). If the read ends exactly at the end of the last data entry of that line, the
-cursor moves on to the next line by the rules of Next line. After a walk that ends without
+crossings). If the read's run reaches the last data entry of that line and the read ends
+exactly at its end, the cursor moves on to the next line by the rules of Next line. After a walk that ends without
 a hit, and after a run that the crossing limit ends, the cursor is unchanged. A read behind
 the cursor therefore walks to the end of the list, wraps to the head and finds its entry
 from there.
@@ -960,8 +960,8 @@ Runs and crossings
 The run of a read starts at its hit and takes each following data entry that continues the
 one before it, up to the list's last data entry, number ``ENTRY_COUNT`` - 1. A run never
 wraps to the head of the list. The read is completed when its run holds all of its bytes,
-that is, when its end address F + byte count is at most a + n of some entry of the run. Its
-chunks then read consecutive payload lines from the line of F, and it leaves like any other
+that is, when its end address F + byte count is at most a + n of some entry of the run.
+These sums are compared without wrapping, so an entry can end at 2^64. Its chunks then read consecutive payload lines from the line of F, and it leaves like any other
 read, with byte counts and lower addresses as given in Reads and completions. Otherwise the
 read fails at the first byte past the end of its run, as given in Failed reads.
 
@@ -1302,7 +1302,7 @@ resource.
        context can wait for that cursor, which is contention.
    * - Configuration register write while reads are outstanding
      - Later TLPs see the new values. Reads of a context whose registers, or the LIST
-       window, are rewritten while they are outstanding get undefined results.
+       window's registers, are rewritten while they are outstanding get undefined results.
    * - Outstanding reads
      - Reads are answered in acceptance order. The block holds at least 512 reads that have
        not yet sent their first beat, and holds a few more in its pipeline. With
@@ -1327,6 +1327,10 @@ resource.
    * - Reset during a TX stall
      - The waiting beat is dropped and the consumed counts clear. The link layer rebases
        its limits (see TX credits).
+
+An undefined result leaves the status and the data of the read free. The read is still
+answered in RX order, chunk by chunk as in Reads and completions, with CplD beats up to an
+optional Completer Abort beat that ends it.
 
 Latency and throughput
 ----------------------

@@ -240,7 +240,7 @@ end a run, whose crossing steps are counted from the hit, at most 255. Each furt
 line costs two edges. The cursor is written at edge 4 with the last line that the walk read
 and that line's P, less one when the line's first data block shares the line before it, and
 is not written after a run that the crossing limit ends. It moves on to the next line when
-the read ends exactly at the end of the line's last data entry, and the stored end is
+the read's run reaches the line's last data entry and the read ends exactly at its end, and the stored end is
 written with it. In release 1.x an SGL cursor moved on only when that end lies on a 64-byte
 boundary. A read behind a read that needs a further step, or behind a resolved read that the
 tag tracker cannot take yet, is dropped from walk issue and issued again from the queue.
