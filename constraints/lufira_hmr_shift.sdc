@@ -25,9 +25,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the macros by 10% because their Liberty has a typical view only.
+# Their setup and hold times are checks, not delays, so each gets its own derate. Setup reads
+# the late factor and hold the early one, so both are 1.10 to lengthen the check.
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # Port budgets count from the mean clock arrival at the registers
