@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 TOP := lufira_hmr
+RELEASE := 2.3
 N_CONTEXTS ?= 12
 THREADS ?= 8
 VTS ?= RVT LVT
@@ -24,14 +25,22 @@ FUNC_SDC := constraints/lufira_hmr_func.sdc
 SHIFT_SDC := constraints/lufira_hmr_shift.sdc
 SIGNOFF := signoff/lufira_hmr_2.toml
 
-# RTL sources, from the design file where it exists
-DESIGN_FILE ?= design.json
-ifneq ($(wildcard $(DESIGN_FILE)),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
-RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("inc") or []))')
-else
-RTL_FILES := rtl/hmr_pkg.sv $(filter-out rtl/hmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# RTL sources: release 2.1's RTL in rtl/ is frozen, and the design is a copy of it under
+# build/patched/src with release 2.3's patches applied (flow/sources.mk). Another design file
+# given as DESIGN_FILE names its own sources.
+PATCHED_DIR := $(BUILD)/patched
+PATCHED_SRC := $(PATCHED_DIR)/src
+PATCHED_DESIGN := $(PATCHED_DIR)/design.json
+DESIGN_FILE ?= $(PATCHED_DESIGN)
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)")).get("$(2)") or []))')
+ifeq ($(DESIGN_FILE),$(PATCHED_DESIGN))
+RTL_FILES := $(addprefix $(PATCHED_SRC)/,$(call design_list,design.json,files))
 RTL_INCLUDES :=
+DESIGN_INPUT := design.json
+else
+RTL_FILES := $(call design_list,$(DESIGN_FILE),files)
+RTL_INCLUDES := $(call design_list,$(DESIGN_FILE),inc)
+DESIGN_INPUT := $(DESIGN_FILE)
 endif
 
 # slow-corner libraries: the first Vt gives the flops, and the macros come last
@@ -50,14 +59,14 @@ include tools/tools.mk
 
 # Checks that run on every landing, in this order
 # The layout stops after detailed placement, which the floorplan and pin checks read.
-ci: bench-ci synth equivalence sdc place_global place equivalence-scan early check_floorplan check_floorplan_bad \
-	pin-order-check pin-order-check-bad reset_xcheck reset_xcheck_bad scan_shift scan_shift_bad vt_share vt_share_bad \
-	bench-22-ci release22-equivalence
+ci: bench-ci bench-before bench-before-bad synth equivalence sdc place_global place equivalence-scan early check_floorplan \
+	check_floorplan_bad pin-order-check pin-order-check-bad reset_xcheck reset_xcheck_bad scan_shift scan_shift_bad \
+	vt_share vt_share_bad
 .NOTPARALLEL: ci
 
 # layout, checks and views, then the stamps that decide which stages to redo
-include flow/flow.mk flow/backend.mk flow/checks.mk flow/eco.mk flow/views.mk flow/final.mk flow/walker_region.mk \
-	flow/release22.mk
+include flow/sources.mk flow/flow.mk flow/backend.mk flow/checks.mk flow/eco.mk flow/views.mk flow/final.mk \
+	flow/walker_region.mk
 include flow/stamps.mk
 
 SIGNOFF_JOBS ?= $(THREADS)
@@ -102,7 +111,7 @@ sdc: $(NETLIST)
 
 # sign-off's early check of the constraints: make early [EARLY_INPUT=placed.def]
 EARLY_INPUT ?= $(NETLIST)
-early: $(EARLY_INPUT)
+early: $(EARLY_INPUT) $(PATCHED_DESIGN)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT) --out $(SYNTH_DIR)/early
 
 # protocol models
@@ -110,10 +119,10 @@ model:
 	model/run
 
 # design and testbench checks, and in CI the mutants and coverage as well
-bench:
+bench: $(PATCHED_DESIGN)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-bench-ci:
+bench-ci: $(PATCHED_DESIGN)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench-ci
 
 # Proofs that a mutant which no test can kill changes nothing at the block's ports: the
@@ -222,15 +231,12 @@ if [ $$failed -gt 0 ]; then echo "$$failed of $$total checks did not pass"; exit
 echo "every check passed: $$total of $$total"
 endef
 
-# Release 2.2 is the head's release: make signoff builds release 2.1's three layouts as the
-# bases of its ECOs and signs off release 2.2's levels (flow/release22.mk).
-signoff: signoff-22
-
-# release 2.1 from a clean checkout: synthesis, the layout to its routed views, the spare
-# cells, stepping A's final layout, stepping B's ECO rounds on it, stepping C's rounds on
-# stepping B's, the three steppings' GDS and views, then every check of each stepping
-.PHONY: signoff-2.1 signoff-a signoff-b signoff-c
-signoff-2.1: final-views
+# release 2.3 from a clean checkout: the patched copies, synthesis, the layout to its routed
+# views, the spare cells, stepping A's final layout, stepping B's ECO rounds on it, stepping
+# C's rounds on stepping B's, the three steppings' GDS and views, then every check of each
+# stepping
+.PHONY: signoff-a signoff-b signoff-c
+signoff: final-views
 	$(call run_signoff,A B C)
 
 signoff-a: final-views

@@ -694,40 +694,31 @@ example under /var/cache).
 
 ::
 
-    make ci            # the test command that CI runs: bench, mutants and coverage, synthesis,
-                       # equivalence, constraints, layout through detailed placement, checks,
-                       # and release 2.2's bench, mutants, coverage, synthesis and equivalence
-    make signoff       # release 2.2 from a clean checkout (signoff-22): release 2.1's three
-                       # layouts as bases, their DEFs checked, the patched copies and their
-                       # synthesis, the three metal-only ECOs with GDS and views, then the
-                       # sign-off run and own checks of levels A22, B22 and C22
-    make signoff-2.1   # release 2.1's three steppings from a clean checkout:
-                       # synthesis, layout, spares, final layout, stepping B's ECO rounds,
-                       # stepping C's rounds on stepping B, GDS and views of each stepping,
-                       # then the sign-off run and own checks of steppings A, B and C
-    make signoff-a     # release 2.1's stepping A alone (signoff-b, signoff-c: B or C alone)
-    make release22-sources # the patched copies in build/release22/src and their design file
-    make bench-22      # release 2.2's bench on the patched copies (bench-22-ci: with mutants
-                       # and coverage)
-    make release22-bases # the three bases' DEFs against eco/base.sha256
-    make release22-bases-bad # the same check on a copy with one cell moved, which must stop
-    make release22-eco # the three metal-only ECOs and their GDS, in build/release22/eco-A, B, C
-    make release22-records # each ECO's cells, spares, summary and worst path, into runs/
-    make release22-picture # doc/images/release-2.2-a.png, with the ECO's cells and nets
-    make spare-records # runs/release-2.0-spares.csv and its summary, from the spare stage
+    make ci            # the test command that CI runs: bench, mutants and coverage, the new
+                       # tests on release 2.1's RTL, synthesis, equivalence, constraints,
+                       # layout through detailed placement, checks
+    make signoff       # release 2.3 from a clean checkout: the patched copies, synthesis,
+                       # layout, spares, final layout, stepping B's ECO rounds, stepping C's
+                       # rounds on stepping B, GDS and views of each stepping, then the
+                       # sign-off run and own checks of steppings A, B and C
+    make signoff-a     # stepping A alone (signoff-b, signoff-c: B or C alone)
+    make sources       # the patched copies in build/patched/src and their design files
+    make bench-before  # the bench runs that hold the new tests, on release 2.1's RTL, which
+                       # must fail with the messages of eco/release23/bench_before.txt
+    make spare-records # runs/release-2.3-spares.csv and its summary, from the spare stage
     make outline       # the outline that the synthesized netlist gives, with its spares
     make place_paths   # the placed layout's worst setup paths, grouped by cause
     make final         # stepping A's final layout with its spare cells, and its GDS
     make final-eco     # stepping B: the ECO rounds on stepping A's final database
     make final-eco-c   # stepping C: the ECO rounds on stepping B's last database
     make final-views   # the hand-off views of the three steppings, in build/views/A, B and C
-    make final-picture # doc/images/release-2.0-a.png
-    make eco-picture   # doc/images/release-2.0-b.png, with the ECO's cells highlighted
-    make eco-start-paths # runs/release-2.0-start-paths-b.txt: stepping A timed at 0.962 ns
+    make final-picture # doc/images/release-2.3-a.png
+    make eco-picture   # doc/images/release-2.3-b.png, with the ECO's cells highlighted
+    make eco-start-paths # runs/release-2.3-start-paths-b.txt: stepping A timed at 0.962 ns
     make eco-records   # each ECO round's cells, summary and worst paths, into runs/
-    make eco-start-paths-c # runs/release-2.1-start-paths-c.txt: stepping B timed at 0.926 ns
+    make eco-start-paths-c # runs/release-2.3-start-paths-c.txt: stepping B timed at 0.926 ns
     make eco-c-records # the same for stepping C's rounds
-    make eco-c-picture # doc/images/release-2.1-c.png, with steppings B's and C's cells
+    make eco-c-picture # doc/images/release-2.3-c.png, with steppings B's and C's cells
     make pin-order     # doc/pin_order_2.csv from the placed layout
     make pin-order-check # a layout's pin order against doc/pin_order.csv and doc/pin_order_2.csv
     make worst-paths   # the last sign-off run's worst paths, grouped by cause

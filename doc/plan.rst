@@ -269,7 +269,12 @@ document, section List walk.
 A configuration write to the registers takes effect when it leaves the classifier, in RX
 order, and does not wait for earlier walks. The context's cursor is set to its head, and its
 stored end cleared, one cycle later, and a read of that context still in the walker writes
-neither back. The result of such a read is undefined (Lufira-HMR interface, section
+neither back. Each read queue entry carries a write-back bit, set when the read is pushed and
+cleared by the reset of its context, and walk issue takes it with the read. A read that waits
+in the queue, or is dropped from walk issue and issued again, therefore keeps it cleared. A
+read pushed in the cycle of the reset pulse was accepted after the register write, because
+a read is pushed in the cycle in which it leaves the classifier, which passes one beat a
+cycle in RX order, so it keeps its bit. The result of such a read is undefined (Lufira-HMR interface, section
 Configuration).
 
 Stored end
@@ -354,7 +359,8 @@ A resolved read takes the first of these places that applies:
    register when it cannot issue at once or has further chunks.
 #. The head register frees in this cycle and nothing else waits: it goes into the head
    register.
-#. The files are empty and the prefetch queue has room: it goes into the prefetch queue.
+#. The files are empty and the prefetch queue has room, or frees a place in this cycle: it
+   goes into the prefetch queue.
 #. Otherwise it is registered and written to the files at the next edge.
 
 A read that fails after its first chunk is issued as a payload read up to its failed chunk.

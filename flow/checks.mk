@@ -39,15 +39,15 @@ scan_shift_bad:
 	  echo "scan_shift rejected the $$fault fault, as expected"; \
 	done
 
-# four-state reset of the RTL
-reset_xcheck:
-	$(check_env) tests/xcheck/run.sh $(CHECKS_DIR)/reset_xcheck
+# four-state reset of the patched RTL
+reset_xcheck: $(PATCHED_DESIGN)
+	$(check_env) tests/xcheck/run.sh $(CHECKS_DIR)/reset_xcheck $(PATCHED_SRC)/rtl
 
 # The reset check must fail on an RTL copy whose tx_tvalid register has lost its reset.
-reset_xcheck_bad:
+reset_xcheck_bad: $(PATCHED_DESIGN)
 	@rm -rf $(CHECKS_DIR)/reset_xcheck_bad
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck_bad/rtl
-	@cp rtl/*.sv $(CHECKS_DIR)/reset_xcheck_bad/rtl/
+	@cp $(PATCHED_SRC)/rtl/*.sv $(CHECKS_DIR)/reset_xcheck_bad/rtl/
 	perl -0pi -e 's/if \(!port_reset_n\) begin\s*tx_tvalid <= 1.b0;\s*end else if \(in_ready\) begin/if (in_ready) begin/ or die "reset of tx_tvalid not found\n"' \
 	  $(CHECKS_DIR)/reset_xcheck_bad/rtl/hmr_tx_port.sv
 	@if $(check_env) tests/xcheck/run.sh $(CHECKS_DIR)/reset_xcheck_bad/run $(CHECKS_DIR)/reset_xcheck_bad/rtl \

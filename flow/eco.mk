@@ -129,7 +129,7 @@ clock-report-b: $(ECO_CLOCK_REPORT)
 clock-report-c: $(ECO_C_CLOCK_REPORT)
 
 # picture of stepping B's layout with each round's cells highlighted, for the release notes
-ECO_PICTURE := doc/images/release-2.0-b.png
+ECO_PICTURE := doc/images/release-$(RELEASE)-b.png
 .PHONY: eco-picture
 eco-picture: $(ECO_FINAL)/6_final.def flow/picture_eco.tcl
 	$(foreach round,$(eco_rounds.B),grep -hv '^#\|^instance,' $(call eco_round_dir,B,$(round))/reports/6_eco_cells.csv \
@@ -139,7 +139,7 @@ eco-picture: $(ECO_FINAL)/6_final.def flow/picture_eco.tcl
 	  openroad -gui -no_splash -no_init flow/picture_eco.tcl
 
 # Copy each round's cell list, summary and grouped worst paths into runs/, to be committed
-ECO_RECORD_PREFIX := runs/release-2.0-eco-b
+ECO_RECORD_PREFIX := runs/release-$(RELEASE)-eco-b
 .PHONY: eco-records
 eco-records: $(foreach round,$(eco_rounds.B),eco-B-round$(round))
 	$(foreach round,$(eco_rounds.B), \
@@ -152,7 +152,7 @@ eco-records: $(foreach round,$(eco_rounds.B),eco-B-round$(round))
 # rounds: the sign-off run's SS extraction and SDC, with the period and the port budgets,
 # which are shares of it, set for 0.962 ns, grouped by cause into runs/
 ECO_PLAN := $(BUILD)/eco-plan
-ECO_START_PATHS := runs/release-2.0-start-paths-b.txt
+ECO_START_PATHS := runs/release-$(RELEASE)-start-paths-b.txt
 .PHONY: eco-start-paths
 eco-start-paths:
 	mkdir -p $(ECO_PLAN)
@@ -171,7 +171,7 @@ eco-start-paths:
 
 # picture of stepping C's layout: stepping B's cells in the first colour, then each of stepping
 # C's rounds in its own, a cell that an earlier list holds keeping that list's colour
-ECO_C_PICTURE := doc/images/release-2.1-c.png
+ECO_C_PICTURE := doc/images/release-$(RELEASE)-c.png
 .PHONY: eco-c-picture
 eco-c-picture: $(ECO_C_FINAL)/6_final.def flow/picture_eco.tcl
 	mkdir -p $(ECO_C_DIR)
@@ -186,7 +186,7 @@ eco-c-picture: $(ECO_C_FINAL)/6_final.def flow/picture_eco.tcl
 	  openroad -gui -no_splash -no_init flow/picture_eco.tcl
 
 # Copy each of stepping C's rounds' cell lists, summaries and grouped worst paths into runs/
-ECO_C_RECORD_PREFIX := runs/release-2.1-eco-c
+ECO_C_RECORD_PREFIX := runs/release-$(RELEASE)-eco-c
 .PHONY: eco-c-records
 eco-c-records: $(foreach round,$(eco_rounds.C),eco-C-round$(round))
 	$(foreach round,$(eco_rounds.C), \
@@ -201,7 +201,7 @@ eco-c-records: $(foreach round,$(eco_rounds.C),eco-C-round$(round))
 SIGNOFF_B_RUN ?= $(SIGNOFF_B_OUT)
 START_PATHS_C_NETLIST ?= $(ECO_NETLIST)
 ECO_C_PLAN := $(BUILD)/eco-c-plan
-ECO_START_PATHS_C := runs/release-2.1-start-paths-c.txt
+ECO_START_PATHS_C := runs/release-$(RELEASE)-start-paths-c.txt
 .PHONY: eco-start-paths-c
 eco-start-paths-c:
 	mkdir -p $(ECO_C_PLAN)

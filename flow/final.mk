@@ -24,12 +24,12 @@ $(SPARES_DIR)/6_2_spares.odb: | $(spares_inputs)
 	env ECO_START=$(FLOW_DIR) ECO_STAGE=6_final ECO_RESULTS=$(SPARES_DIR) THREADS=$(THREADS) \
 	  $(ROUTER) -no_init -exit flow/eco_spares.tcl 2>&1 | tee $(SPARES_DIR)/logs/spares.log; exit $${PIPESTATUS[0]}
 
-# The list of every spare cell and tie cell of release 2.0's layout, which the later releases
-# keep, copied into runs/ to be committed: make spare-records
+# The list of every spare cell and tie cell of the layout, copied into runs/ to be committed:
+# make spare-records
 .PHONY: spare-records
 spare-records: $(SPARES_DIR)/6_2_spares.odb
-	cp $(SPARES_DIR)/reports/spares.csv runs/release-2.0-spares.csv
-	cp $(SPARES_DIR)/reports/spares_summary.txt runs/release-2.0-spares-summary.txt
+	cp $(SPARES_DIR)/reports/spares.csv runs/release-$(RELEASE)-spares.csv
+	cp $(SPARES_DIR)/reports/spares_summary.txt runs/release-$(RELEASE)-spares-summary.txt
 
 # routing of the spares' tie nets, fill, extraction and the final views
 final: $(FINAL_LAYOUT) $(FINAL_LAYOUT_GDS)
@@ -107,7 +107,7 @@ pin-order-check-bad: $(PIN_ORDER_DEF)
 	echo "pin-order-check rejected the swapped pins, as expected"
 
 # small picture of the final layout, for the README
-FINAL_PICTURE := doc/images/release-2.0-a.png
+FINAL_PICTURE := doc/images/release-$(RELEASE)-a.png
 .PHONY: final-picture
 final-picture: $(FINAL_DIR)/6_final.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(FINAL_PICTURE) PICTURE_WIDTH=600 \

@@ -15,7 +15,7 @@ R22_STEPPINGS := A22 B22 C22
 R22_BASE_LIST := eco/base.sha256
 
 # patched copies and the design file
-release22_sources_inputs = $(R22_PATCHES) $(R22_PLUSARGS) scripts/release22_design.py design.json \
+release22_sources_inputs = $(R22_PATCHES) $(R22_PLUSARGS) scripts/patched_design.py design.json \
 	$(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/macros/*.v))
 release22_sources_products = $(R22_DESIGN)
 STAMPED_STAGES += release22_sources
@@ -30,7 +30,7 @@ $(R22_DESIGN): | $(release22_sources_inputs)
 	mkdir -p $(R22_SRC)
 	cp -r rtl tb $(R22_SRC)/
 	$(foreach patch,$(R22_PATCHES),patch -p1 --no-backup-if-mismatch -d $(R22_SRC) < $(patch) &&) true
-	python3 scripts/release22_design.py design.json $(R22_SRC) --plusargs $(R22_PLUSARGS) --out $@
+	python3 scripts/patched_design.py design.json $(R22_SRC) --plusargs $(R22_PLUSARGS) --out $@
 
 # synthesis of the patched copy, by a second make with its own build folder
 release22-synth: $(R22_DESIGN)

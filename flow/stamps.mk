@@ -7,7 +7,7 @@ STAMP_DIR := $(BUILD)/stamps
 
 # inputs, settings and products of each stage
 synth_inputs = $(RTL_FILES) $(if $(RTL_INCLUDES),$(shell find $(RTL_INCLUDES) -type f | sort)) \
-	$(wildcard $(DESIGN_FILE)) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	$(DESIGN_INPUT) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 synth_settings = TOP N_CONTEXTS VTS LIBERTY
 synth_products = $(NETLIST)
 

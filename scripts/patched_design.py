@@ -1,18 +1,23 @@
 #!/usr/bin/env python3
-"""Release 2.2 design file"""
+"""Design file of patched copies"""
 
 import argparse
 import json
 import sys
 
-parser = argparse.ArgumentParser(description="Write release 2.2's design file from release 2.1's, "
-                                 "with the RTL, model and bench taken from the patched copies.")
+parser = argparse.ArgumentParser(description="Write a design file from release 2.1's, with the RTL, model and "
+                                 "bench taken from patched copies.")
 parser.add_argument("design", help="release 2.1's design file")
 parser.add_argument("sources", help="folder of the patched copies, relative to the project")
-parser.add_argument("--plusargs", help="file of the bench runs that release 2.2 adds, one a line")
+parser.add_argument("--plusargs", help="file of the bench runs to change or add, one a line")
+parser.add_argument("--frozen-rtl", action="store_true",
+                    help="keep release 2.1's RTL, so that the patched bench runs on the unmended design")
+parser.add_argument("--changed-runs", action="store_true",
+                    help="keep only the bench runs that the plusargs file changes or adds")
 parser.add_argument("--out", required=True)
 options = parser.parse_args()
 
+name = "patched_design"
 design = json.load(open(options.design))
 copies = options.sources.rstrip("/")
 
@@ -23,12 +28,13 @@ def patched(path):
     try:
         open(copy).close()
     except OSError:
-        sys.exit(f"release22_design: no patched copy {copy}")
+        sys.exit(f"{name}: no patched copy {copy}")
     return copy
 
 
-# Take every RTL, model and bench file from the copies
-design["files"] = [patched(path) for path in design["files"]]
+# Take the bench and the model from the copies, and the RTL too unless it stays frozen
+if not options.frozen_rtl:
+    design["files"] = [patched(path) for path in design["files"]]
 design["model"] = patched(design["model"])
 bench = design["bench"]
 bench["files"] = [patched(path) for path in bench["files"]]
@@ -39,25 +45,30 @@ bench["inc"] = [f"{copies}/{path}" for path in bench.get("inc") or []]
 if options.plusargs:
     lines = [line.strip() for line in open(options.plusargs) if line.strip() and not line.startswith("#")]
     if not lines:
-        sys.exit(f"release22_design: {options.plusargs} lists no run")
+        sys.exit(f"{name}: {options.plusargs} lists no run")
     runs = list(bench["plusargs"])
-    changed = added = 0
+    changed = []
     for line in lines:
         if "=>" in line:
             old, new = (part.strip() for part in line.split("=>", 1))
             if old not in runs:
-                sys.exit(f"release22_design: no run '{old}' to change")
+                sys.exit(f"{name}: no run '{old}' to change")
             runs[runs.index(old)] = new
-            changed += 1
         else:
-            runs.append(line)
-            added += 1
+            new = line
+            runs.append(new)
+        changed.append(new)
     if len(set(runs)) != len(runs):
-        sys.exit("release22_design: a run is listed twice")
+        sys.exit(f"{name}: a run is listed twice")
+    if options.changed_runs:
+        runs = [run for run in runs if run in changed]
     bench["plusargs"] = runs
-    print(f"release22_design: {changed} runs changed and {added} added, {len(runs)} in all")
+    print(f"{name}: {len(changed)} runs changed or added, {len(runs)} in all")
+elif options.changed_runs:
+    sys.exit(f"{name}: --changed-runs needs --plusargs")
 
 with open(options.out, "w") as channel:
     json.dump(design, channel, indent=2)
     channel.write("\n")
-print(f"release22_design: wrote {options.out} from {options.design} and the copies in {copies}")
+rtl = "release 2.1's RTL" if options.frozen_rtl else "the RTL"
+print(f"{name}: wrote {options.out} from {options.design}, with {rtl} and the copies in {copies}")

@@ -1,7 +1,14 @@
-# Lufira-HMR sign-off, stepping A at 1.000 ns (releases 2.0 and 2.1)
+# Lufira-HMR sign-off, stepping A at 1.000 ns (release 2.3)
 
 include = ["signoff/lufira_hmr_2.limits.toml", "signoff/lufira_hmr.allow.toml"]
-design = "design.json"
+
+# The design is release 2.1's RTL and bench with release 2.3's patches, as copies that make
+# writes with their design file. A run of the patched bench on the unmended RTL names
+# another design file here.
+design = "$design_file"
+
+[vars]
+design_file = "build/patched/design.json"
 
 [files]
 synth = "build/flow/1_synth.v"

@@ -1,9 +1,16 @@
-# Lufira-HMR sign-off, stepping B at 0.962 ns (releases 2.0 and 2.1)
+# Lufira-HMR sign-off, stepping B at 0.962 ns (release 2.3)
 
 # The locked limits serve unchanged. Their core_clk period is the longest allowed, so the
 # stepping's own 0.962 ns entry below tightens it, and the port budgets are shares of the period.
 include = ["signoff/lufira_hmr_2.limits.toml", "signoff/lufira_hmr.allow.toml"]
-design = "design.json"
+
+# The design is release 2.1's RTL and bench with release 2.3's patches, as copies that make
+# writes with their design file. A run of the patched bench on the unmended RTL names
+# another design file here.
+design = "$design_file"
+
+[vars]
+design_file = "build/patched/design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
