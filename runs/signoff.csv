@@ -69,18 +69,18 @@ lufira_hmr_2,bench_crossing_step_cycles,2
 lufira_hmr_2,bench_inorder_rate_pct,100
 lufira_hmr_2,bench_read_latency_cycles,10
 lufira_hmr_2,bench_segment_step_cycles,2
-lufira_hmr_2,cell_area_um2,9706.15
+lufira_hmr_2,cell_area_um2,9765.7
 lufira_hmr_2,core_area_um2,53627.4
 lufira_hmr_2,die_area_um2,55702.5
 lufira_hmr_2,excepted_endpoints,0
 lufira_hmr_2,exceptions,2
-lufira_hmr_2,hold_slack_ns,0.012008
+lufira_hmr_2,hold_slack_ns,0.012399
 lufira_hmr_2,period_ns,1
-lufira_hmr_2,power_mw,169.21
-lufira_hmr_2,setup_slack_ns,0.033524
-lufira_hmr_2,synth_cells,50208
-lufira_hmr_2,timed_endpoints,56054
-lufira_hmr_2,wire_length_um,990474
+lufira_hmr_2,power_mw,169.028
+lufira_hmr_2,setup_slack_ns,0.034907
+lufira_hmr_2,synth_cells,50427
+lufira_hmr_2,timed_endpoints,56070
+lufira_hmr_2,wire_length_um,974904
 lufira_hmr_22,bench_cpld_rate_pct,100
 lufira_hmr_22,bench_crossing_step_cycles,2
 lufira_hmr_22,bench_inorder_rate_pct,100
@@ -137,37 +137,37 @@ lufira_hmr_2_b,bench_crossing_step_cycles,2
 lufira_hmr_2_b,bench_inorder_rate_pct,100
 lufira_hmr_2_b,bench_read_latency_cycles,10
 lufira_hmr_2_b,bench_segment_step_cycles,2
-lufira_hmr_2_b,cell_area_um2,9705.96
+lufira_hmr_2_b,cell_area_um2,9765.89
 lufira_hmr_2_b,core_area_um2,53627.4
 lufira_hmr_2_b,die_area_um2,55702.5
-lufira_hmr_2_b,eco_touched_pct,0.0647209
+lufira_hmr_2_b,eco_touched_pct,0.0578475
 lufira_hmr_2_b,excepted_endpoints,0
 lufira_hmr_2_b,exceptions,2
-lufira_hmr_2_b,hold_slack_ns,0.012007
+lufira_hmr_2_b,hold_slack_ns,0.012399
 lufira_hmr_2_b,period_ns,0.962
-lufira_hmr_2_b,power_mw,172.721
-lufira_hmr_2_b,setup_slack_ns,0.012526
-lufira_hmr_2_b,synth_cells,50208
-lufira_hmr_2_b,timed_endpoints,56054
-lufira_hmr_2_b,wire_length_um,990468
+lufira_hmr_2_b,power_mw,172.532
+lufira_hmr_2_b,setup_slack_ns,0.013375
+lufira_hmr_2_b,synth_cells,50427
+lufira_hmr_2_b,timed_endpoints,56070
+lufira_hmr_2_b,wire_length_um,974912
 lufira_hmr_2_c,bench_cpld_rate_pct,100
 lufira_hmr_2_c,bench_crossing_step_cycles,2
 lufira_hmr_2_c,bench_inorder_rate_pct,100
 lufira_hmr_2_c,bench_read_latency_cycles,10
 lufira_hmr_2_c,bench_segment_step_cycles,2
-lufira_hmr_2_c,cell_area_um2,9705.18
+lufira_hmr_2_c,cell_area_um2,9765.28
 lufira_hmr_2_c,core_area_um2,53627.4
 lufira_hmr_2_c,die_area_um2,55702.5
-lufira_hmr_2_c,eco_touched_pct,0.785897
+lufira_hmr_2_c,eco_touched_pct,0.566296
 lufira_hmr_2_c,excepted_endpoints,0
 lufira_hmr_2_c,exceptions,2
-lufira_hmr_2_c,hold_slack_ns,0.012051
+lufira_hmr_2_c,hold_slack_ns,0.012405
 lufira_hmr_2_c,period_ns,0.926
-lufira_hmr_2_c,power_mw,176.322
-lufira_hmr_2_c,setup_slack_ns,0.00892
-lufira_hmr_2_c,synth_cells,50208
-lufira_hmr_2_c,timed_endpoints,56054
-lufira_hmr_2_c,wire_length_um,990526
+lufira_hmr_2_c,power_mw,176.123
+lufira_hmr_2_c,setup_slack_ns,0.012341
+lufira_hmr_2_c,synth_cells,50427
+lufira_hmr_2_c,timed_endpoints,56070
+lufira_hmr_2_c,wire_length_um,975035
 lufira_hmr_b,bench_cpld_rate_pct,100
 lufira_hmr_b,bench_read_latency_cycles,10
 lufira_hmr_b,bench_segment_step_cycles,2
