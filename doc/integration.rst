@@ -11,15 +11,21 @@ What the block does at its ports is given in the Lufira-HMR interface, and how i
 the Lufira-HMR design specification. This guide gives what you need to place and time the block
 in the chip.
 
-This guide describes release 2.0's design at steppings A and B, and stepping C, which release
-2.1 adds. Release 2.0 has the ports, pin order, clocks, modes, reset and power grid plan of
-release 1.1, on a larger outline, so the pin positions, the supply straps and the routed
-figures differ. Where a figure below is release 1.x's, it says so. The figures of the three
-steppings come from release 2.1's closing run, 2.1-R1 (run records, Release 2.1), which
-rebuilt steppings A and B byte for byte as release 2.0's closing run 2.0-R1 made them, unless
-another run is named. Releases
-1.0 to 1.2 are built from their own commits, whose guides describe them. Release 1.2's
-stepping C was made on release 1.1's design and is not this one.
+This guide describes release 2.3 at steppings A, B and C. Release 2.3 is release 2.1's design
+with two mends of its RTL, a write-back bit in each entry of the list walker's read queue and
+a prefetch entry in the tag tracker that counts a pop in the same cycle. It is laid out again
+from a new synthesis, and steppings B and C are made by new ECO rounds of the same scripts, so
+its netlists, spare cells and routed figures are its own. Release 2.1 is release 2.0's design
+with stepping C added, and release 2.0 has the ports, pin order, clocks, modes, reset and
+power grid plan of release 1.1, on a larger outline, so the pin positions, the supply straps
+and the routed figures differ from release 1.x's. Where a figure below is release 1.x's, it
+says so. The figures of the three steppings come from release 2.3's closing run, 2.3-R1 (run
+records, Release 2.3), unless another run is named.
+
+Release 2.2, a metal-only ECO on release 2.1's layouts, was never signed off and is not part
+of release 2.3. Its ECO runs at commit 06e85e0. Releases 1.0 to 1.2 are built from their own
+commits, whose guides describe them. Release 1.2's stepping C was made on release 1.1's design
+and is not this one.
 
 Views
 -----
@@ -95,8 +101,8 @@ Outline and pins
 ----------------
 
 The block is a rectangle with its origin at the south-west corner. The figures are taken from
-release 2.0's final DEF of runs 2.0-R1 and 2.1-R1, with release 1.x's in parentheses.
-Steppings B and C keep the outline and every pin of stepping A.
+stepping A's final DEF of run 2.3-R1, which keeps release 2.0's outline and pins, with release
+1.x's in parentheses. Steppings B and C keep the outline and every pin of stepping A.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +193,7 @@ a DEF, fails if any signal pin is on the north or south edge or any pin is unpla
 the file only when the DEF passes. The committed file was written from release 1.0's stepping A
 routed DEF by ``make pin-order``, run from the block's root. ``make r11-pin-order`` writes it
 again from the routed DEFs of release 1.1's steppings, in release 1.2's commit.
-``make signoff`` compares the final DEF of each of release 2.0's steppings with both files.
+``make signoff`` compares the final DEF of each stepping with both files.
 
 The files hold for all three steppings: the ECO rounds of steppings B and C leave every pin
 where it was, and sign-off's frozen check finds the pins and the pin order unchanged.
@@ -242,15 +248,17 @@ modes, and 5% on-chip variation on cells and nets. Setup is checked at SS and ho
 
 .. note::
 
-   Routed-run figure. The block's clock insertion delay, from the ``core_clk`` pin to the mean
-   clock arrival at its registers, is taken from the routed and extracted run. In run
-   2.1-R1 sign-off gives 289.4 ps at SS and 179.5 ps at FF in the three steppings, since the
-   ECOs of steppings B and C leave the clock tree as it is (the flow's clock reports of the
-   three give 288.1 and 177.5 ps); run 2.0-R1 gave the same. Release 1.2's build of commit
-   bf287ee (run R5) gave 287.6 ps at SS and 175.3 ps at FF. The clock report after routing gives it for every build, in
-   ``build/final/reports/6_clock.rpt`` for stepping A, ``build/eco/round2/reports/6_clock.rpt``
-   for stepping B and ``build/eco-c/round2/reports/6_clock.rpt`` for stepping C (column
-   ``mean``, rows ``func_slow`` and ``func_fast``).
+   Routed-run figure. The block's clock insertion delay, from the ``core_clk`` pin to the
+   mean clock arrival at its registers, is taken from the routed and extracted run. In run
+   2.3-R1 sign-off gives 288.4 ps at SS and 174.4 ps at FF in steppings A and B, and 288.5
+   and 174.4 ps in stepping C, since the ECOs of steppings B and C leave the clock tree as it
+   is. The flow's clock reports give 284.5 and 170.3 ps (284.6 and 170.3 ps in stepping C).
+   Release 1.2's build of commit bf287ee (run R5) gave 287.6 ps at SS and 175.3 ps at FF. The
+   clock report after routing gives it for every build, in
+   ``build/final/reports/6_clock.rpt`` for stepping A,
+   ``build/eco/round2/reports/6_clock.rpt`` for stepping B and
+   ``build/eco-c/round2/reports/6_clock.rpt`` for stepping C (column ``mean``, rows
+   ``func_slow`` and ``func_fast``).
 
 Port budgets
 ------------
@@ -397,14 +405,13 @@ workload and these macro powers.
 
 .. note::
 
-   Sign-off figures of run 2.1-R1. The block's own static drop is 1.095% of VDD
-   and 1.175% of VSS (7.66 and 8.23 mV) in stepping A and 1.122% of VDD and 1.205% of VSS
-   (7.86 and 8.43 mV) in stepping B, at a tag register file. The power of the workload run
-   at TT is 169.2 mW at 1.000 ns in stepping A and 172.7 mW at 0.962 ns in stepping B, of
-   which sign-off puts 140.6 and 143.0 mW in the macros. Stepping C's are
-   1.150% of VDD and 1.235% of VSS (8.05 and 8.64 mV), and 176.3 mW at 0.926 ns, 145.4 mW of
-   it in the macros. Run 2.0-R1 gave steppings A and B the same figures. Release 1.2's
-   figures are in its run records (Release 1.2, run R5).
+   Sign-off figures of run 2.3-R1. The block's own static drop is 1.095% of VDD and 1.175%
+   of VSS (7.66 and 8.23 mV) in stepping A and 1.122% of VDD and 1.205% of VSS (7.86 and
+   8.43 mV) in stepping B, at a tag register file. The power of the workload run at TT is
+   169.0 mW at 1.000 ns in stepping A and 172.5 mW at 0.962 ns in stepping B, of which
+   sign-off puts 140.6 and 143.0 mW in the macros. Stepping C's are 1.150% of VDD and 1.235%
+   of VSS (8.05 and 8.64 mV), and 176.1 mW at 0.926 ns, 145.4 mW of it in the macros.
+   Release 1.2's figures are in its run records (Release 1.2, run R5).
 
 The 2% is the block's limit with its M9 pins held at the supply. In a hierarchy the limit of
 the chip is shared out: the drop in the parent's grid, from its bumps down to the block's M9
@@ -441,7 +448,7 @@ Scan
 
 The flops form 16 chains, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east
 edge. The flops are cut into 16 stripes of equal count from south to north, and each chain runs
-along its stripe from west to east. The 12,609 flops of release 2.0 give 788 or 789 flops in
+along its stripe from west to east. The 12,613 flops of release 2.3 give 788 or 789 flops in
 each chain, in each stepping. The 26 spare flops have no scan input and are in no chain. To shift, hold ``scan_en`` at 1 and clock ``core_clk`` with the 10 ns scan clock. Every
 clock gate is then open and every macro enable is held low, so shifting never reads or writes
 a memory. Functional behaviour is not defined while ``scan_en`` is 1, and the block needs a
@@ -461,9 +468,11 @@ for the west-edge ports and 433 ps for the east-edge ports, against 400 ps and 4
 1.000 ns. Balance your tree against the insertion delay in Clock, which stepping B leaves as
 it is.
 
-Release 2.0's stepping B took two rounds. The first sized within RVT and LVT and touched 2
-cells; the second also offered SLVT and touched 39, 37 of which are SLVT. The 41 cells are
-0.065% of stepping A's 64,894 as sign-off counts them (run records, Release 2.0).
+Release 2.3's stepping B took two rounds. The first sized within RVT and LVT and touched 17
+cells, and the second also offered SLVT and touched 19, 17 of which are SLVT. Two cells were
+touched in both rounds, so the rounds touched 34 of stepping A's 65,690 cells. Sign-off counts
+``eco_touched_pct`` = 0.058, since it counts a cell that was resized and moved twice (run
+records, Release 2.3).
 
 Stepping C
 ----------
@@ -477,19 +486,17 @@ everything that stepping B keeps, stepping C keeps too. You get its own views (s
 and the port budgets keep their shares of the period: 370 ps for the west-edge ports and
 417 ps for the east-edge ports.
 
-Stepping C took two rounds. The first sized within RVT and LVT and touched 68 cells but
-gained only 1.9 ps, and the second also offered SLVT and touched 404, 363 of which are now
-SLVT. With stepping B's 41, the rounds touched 495 of stepping A's 64,894 cells, and sign-off
-counts ``eco_touched_pct`` = 0.786, since it counts a cell that was resized and moved twice
-(run records, Release 2.1).
+Stepping C took two rounds. The first sized within RVT and LVT and touched 56 cells but gained
+only 2.0 ps, and the second also offered SLVT and touched 278, 251 of which are now SLVT. With
+stepping B's 34, the rounds touched 352 of stepping A's 65,690 cells, and sign-off counts
+``eco_touched_pct`` = 0.566 (run records, Release 2.3).
 
 Sign-off figures
 ----------------
 
-The three steppings were signed off and released on one clean build in run 2.1-R1 (run
-records, Release 2.1); steppings A and B had been signed off with the same figures in run
-2.0-R1 (run records, Release 2.0). Setup is checked at SS and hold at SS and FF, in mode
-``func``, with the uncertainty and on-chip variation of Clock.
+The three steppings of release 2.3 were signed off on one clean build in run 2.3-R1 (run
+records, Release 2.3). Setup is checked at SS and hold at SS and FF, in mode ``func``, with
+the uncertainty and on-chip variation of Clock.
 
 .. list-table::
    :header-rows: 1
@@ -500,33 +507,33 @@ records, Release 2.1); steppings A and B had been signed off with the same figur
      - Stepping B, 0.962 ns
      - Stepping C, 0.926 ns
    * - Setup slack at SS
-     - +33.5 ps
-     - +12.5 ps
-     - +8.9 ps
+     - +34.9 ps
+     - +13.4 ps
+     - +12.3 ps
    * - Hold slack at SS, FF
-     - +42.0 ps, +12.0 ps
-     - +42.0 ps, +12.0 ps
-     - +41.7 ps, +12.1 ps
+     - +35.7 ps, +12.4 ps
+     - +35.7 ps, +12.4 ps
+     - +35.7 ps, +12.4 ps
    * - Clock insertion at SS, FF
-     - 289.4 ps, 179.5 ps
-     - 289.4 ps, 179.5 ps
-     - 289.4 ps, 179.5 ps
+     - 288.4 ps, 174.4 ps
+     - 288.4 ps, 174.4 ps
+     - 288.5 ps, 174.4 ps
    * - Static drop, VDD and VSS
      - 1.095%, 1.175%
      - 1.122%, 1.205%
      - 1.150%, 1.235%
    * - Power of the workload at TT
-     - 169.2 mW
-     - 172.7 mW
-     - 176.3 mW
+     - 169.0 mW
+     - 172.5 mW
+     - 176.1 mW
    * - SLVT share
      - 0%
-     - 0.06%
-     - 0.61%
+     - 0.03%
+     - 0.40%
    * - Cells touched by the ECO
      - (none)
-     - 41, 0.065% of 64,894
-     - 495 with stepping B's, 0.786% as sign-off counts
+     - 34, 0.058% as sign-off counts
+     - 352 with stepping B's, 0.566% as sign-off counts
 
 Release 1.1
 -----------
@@ -550,8 +557,8 @@ entries do not continue each other, and every PRP list, are laid out as in relea
 Spare cells
 ~~~~~~~~~~~
 
-The block holds 638 spare cells and 51 tie cells for later metal-only changes, 0.99% of its
-64,205 standard cells, in clusters of about 12 that share one tie cell. Half of the clusters lie on a grid
+The block holds 650 spare cells and 52 tie cells for later metal-only changes, 1.00% of its
+64,988 standard cells, in clusters of about 12 that share one tie cell. Half of the clusters lie on a grid
 over the logic band and the others around the list walker, the classifier and the completion
 builder, the units most likely to change.
 
@@ -565,44 +572,44 @@ builder, the units most likely to change.
      - Classifier
      - Completion builder
    * - Inverters (INVx1, INVx2)
-     - 102
-     - 50
+     - 104
+     - 52
      - 20
      - 14
      - 18
    * - Buffers (BUFx2, BUFx4)
-     - 51
-     - 25
+     - 52
+     - 26
      - 10
      - 7
      - 9
    * - NAND2
-     - 102
-     - 50
+     - 104
+     - 52
      - 20
      - 14
      - 18
    * - NOR2
-     - 102
-     - 50
+     - 104
+     - 52
      - 20
      - 14
      - 18
    * - AO21, OA21
-     - 51
-     - 25
+     - 52
+     - 26
      - 10
      - 7
      - 9
    * - AOI21, OAI21, AOI22, OAI22
-     - 102
-     - 50
+     - 104
+     - 52
      - 20
      - 14
      - 18
    * - Multiplexer pairs (AO22 and an inverter for the select)
-     - 102
-     - 50
+     - 104
+     - 52
      - 20
      - 14
      - 18
@@ -610,11 +617,11 @@ builder, the units most likely to change.
      - 26
      - 13
      - 5
-     - 3
-     - 5
+     - 4
+     - 4
    * - Tie cells (TIELOx1)
-     - 51
-     - 25
+     - 52
+     - 26
      - 10
      - 7
      - 9
@@ -622,16 +629,15 @@ builder, the units most likely to change.
 Every spare has its inputs tied low and its outputs open, and the gates are do-not-touch.
 The spare flops have their data and clock pins tied low, so they are untimed until a change
 connects them, and the clock report counts them apart. The names begin with ``spare_`` and
-give the region and cluster. Release 2.0 placed them anew in its own outline, and releases
-2.1 and 2.2 keep them where they are: ``runs/release-2.0-spares.csv`` lists every one with its
-master and place, and ``runs/release-2.0-spares-summary.txt`` counts them by kind and region
-(both written by ``make spare-records`` from the spare stage's report). Release 1.1's list
-and picture (``runs/release-1.1-spares.csv``, ``doc/images/release-1.1-spares.png``) are of
-the older outline. Every spare of the signed-off layouts is still free: release 2.2's ECO
-takes 85 of them, but its layouts miss timing and are not signed off (Lufira-HMR release
-notes, Release 2.2). The kit has no
-multiplexer cell, so a multiplexer takes the AO22 and inverter of one cluster, wired in
-metal.
+give the region and cluster. Release 2.3 places them anew in its own layout:
+``runs/release-2.3-spares.csv`` lists every one with its master and place, and
+``runs/release-2.3-spares-summary.txt`` counts them by kind and region (both written by
+``make spare-records`` from the spare stage's report). The lists of releases 2.0 and 1.1
+(``runs/release-2.0-spares.csv``, and ``runs/release-1.1-spares.csv`` with
+``doc/images/release-1.1-spares.png``) are of their own layouts, not of this one. The ECO
+rounds of steppings B and C touch no spare, so every spare is free in all three steppings. The
+kit has no multiplexer cell, so a multiplexer takes the AO22 and inverter of one cluster, wired
+in metal.
 
 Estimates
 ---------
@@ -645,9 +651,8 @@ Restrictions
 ------------
 
 These are the design's stated restrictions, each in the section named. They stand in release
-2.1 as in releases 2.0 and 1.2, and release 2.2 answers part of the one on dropped TLPs.
-Releases 1.1 and 1.2 had one more, the cursor rule, which release 2.0 lifts (Lufira-HMR
-release notes, Restriction of releases 1.1 and 1.2).
+2.3 as in releases 2.1, 2.0 and 1.2. Releases 1.1 and 1.2 had one more, the cursor rule, which
+release 2.0 lifts (Lufira-HMR release notes, Restriction of releases 1.1 and 1.2).
 
 - The latency rule's list segment is one 64-byte list line per walk step, so a 4 KB PRP list
   page is 64 segments and a 256-byte SGL segment is 4 (Lufira-HMR interface, Latency and
@@ -665,15 +670,15 @@ release notes, Restriction of releases 1.1 and 1.2).
 - While three or more reads that fail after their first chunk wait for bank issue, no
   further read is taken, so a stream of such reads is held to fewer than 512 outstanding
   (Lufira-HMR interface, Ordering and shared resources).
-- Every TLP other than an MRd or MWr is dropped with no completion in the signed-off
-  layouts, non-posted requests of I/O, configuration and AtomicOp type included, so the SSD
-  meets its completion timeout on them. Release 2.2 answers them with Unsupported Request,
-  but its layouts are not signed off (Lufira-HMR interface, Unsupported requests; Lufira-HMR
-  release notes, Release 2.2).
-- A locked read (MRdLk) is dropped with no completion in release 2.2 as well, a deviation
-  from PCIe that needs added flops to mend, and release 2.2 does not check a 4DW I/O or
-  configuration header, an unaligned AtomicOp or a TC other than 0, which get Unsupported
-  Request (Lufira-HMR interface, Unsupported requests).
+- Release 2.3, like release 2.1, drops every TLP other than an MRd or MWr with no
+  completion, non-posted requests of I/O, configuration and AtomicOp type included, so the
+  SSD meets its completion timeout on them. Release 2.2 would answer these requests with
+  Unsupported Request, but it is not signed off (Lufira-HMR interface, Unsupported requests;
+  Lufira-HMR release notes, Release 2.2).
+- A locked read (MRdLk) would be dropped with no completion in release 2.2 as well, a
+  deviation from PCIe that needs added flops to mend, and release 2.2 does not check a 4DW
+  I/O or configuration header, an unaligned AtomicOp or a TC other than 0, which would get
+  Unsupported Request (Lufira-HMR interface, Unsupported requests).
 - The completion-entry bank's contents cannot be read at the ports: a read through the CQ
   window gets Unsupported Request (Lufira-HMR design review, C3; Lufira-HMR interface,
   Failed reads).
@@ -730,6 +735,5 @@ example under /var/cache).
 ``make signoff SIGNOFF_FLAGS=--record`` also writes ``runs/signoff.csv`` from the run.
 ``build/`` must be a link to a folder outside the checkout (for example under /var/cache).
 Run the sign-off in a checkout beside the locked files, so that its ``lock`` line compares
-them. Run 2.1-R1's ``make signoff`` took 77 min 0 s on 8 threads from a clean clone, three
-steppings, synthesis and layout included (about 11 min of it), and each ``--release`` run 22
-to 23 min beside it on 7 threads.
+them. Run 2.3-R1's ``make signoff`` took 97 min 7 s on 8 threads from a clean clone, three
+steppings, synthesis and layout included (about 16 min of it).

@@ -215,8 +215,9 @@ Requests on RX
 
 The block supports MRd and MWr with 3DW and 4DW headers and lengths up to 1024 dwords.
 A TLP with any other Fmt or Type (locked reads, messages, completions, TLP prefixes) is
-dropped up to its ``rx_tlast`` and gets no completion, except for the requests that
-release 2.2 answers (see Unsupported requests). The 10-bit tag is
+dropped up to its ``rx_tlast`` and gets no completion in the signed-off releases 2.1 and
+2.3. Release 2.2, which is not signed off, would answer some of them (see Unsupported
+requests). The 10-bit tag is
 {T9, T8, Tag[7:0]}. Address bits 1 and 0 are taken as 0.
 
 .. list-table::
@@ -262,20 +263,20 @@ check this.
 Unsupported requests
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2 answers the non-posted requests that the block does not support, as PCIe
-asks of a completer (PCI Express Base Specification, Request Handling Rules). Its RTL is
-release 2.1's with the patch ``eco/rtl.patch``. Release 2.1's layouts drop these requests
-like every other TLP that is not an MRd or MWr, and no layout of release 2.2 is signed off
-yet (Lufira-HMR release notes, Release 2.2).
+The signed-off releases 2.1 and 2.3 drop the non-posted requests that the block does not
+support, like every other TLP that is not an MRd or MWr. Release 2.2 would answer them, as
+PCIe asks of a completer (PCI Express Base Specification, Request Handling Rules), but no
+layout of release 2.2 is signed off (Lufira-HMR release notes, Release 2.2). Its RTL is
+release 2.1's with the patch ``eco/rtl.patch``.
 
-A request of one of the types below, with a Length that the table allows, is accepted as a
-read that matches no window, whatever its address and whether or not ``rx_tuser[129]`` (the
-configuration flag) is set. It gets one Cpl beat with Status Unsupported Request, Length 0,
-``tx_tkeep`` 0, and the Requester ID, tag, TC and attributes of the request. Its Byte
-Count is given in the table and its Lower Address is 0 (PCI Express Base Specification,
-Completion Rules). It keeps RX order with the reads, takes one CplH credit and one TX slot,
-and leaves within the read latency of 10 cycles. Its payload beats, if any, are dropped up
-to ``rx_tlast``.
+In release 2.2, a request of one of the types below, with a Length that the table allows, is
+accepted as a read that matches no window, whatever its address and whether or not
+``rx_tuser[129]`` (the configuration flag) is set. It gets one Cpl beat with Status
+Unsupported Request, Length 0, ``tx_tkeep`` 0, and the Requester ID, tag, TC and attributes
+of the request. Its Byte Count is given in the table and its Lower Address is 0 (PCI Express
+Base Specification, Completion Rules). It keeps RX order with the reads, takes one CplH
+credit and one TX slot, and leaves within the read latency of 10 cycles. Its payload beats,
+if any, are dropped up to ``rx_tlast``.
 
 .. list-table::
    :header-rows: 1

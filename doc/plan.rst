@@ -480,9 +480,9 @@ pins lie at the north end of their channels. The stall runs from S in the builde
 east band to the issue select and on to the macro enables. The walk resolve cycle runs from
 the LIST macro output through the slot compares and the candidate trees. Each must fit one
 cycle less the 30 ps setup uncertainty and the macro's setup or output time with its 10%
-derate. In the full sign-off of commit 62077f5 the worst setup slack at the slow corner is
-+40.9 ps, on the walk resolve path from LIST macro 2 to ``b_hit_pair_q``, and the flow's own
-extraction reads +32.1 ps.
+derate. In stepping A's full sign-off in run 2.3-R1 the worst setup slack at the slow corner
+is +34.9 ps, on the walk resolve path from LIST macro 3 to ``b_any_hit_q``, and the flow's own
+extraction reads +27.9 ps.
 
 Credits
 -------
@@ -867,9 +867,9 @@ the registers with a skew target of 30 ps. The macros' clock pins are taken off 
 net before the tree is built. Each macro then gets a ``BUFx16f`` of its own just outside its
 channel mouth, routed at double spacing and fed from the ungated tree net that brings the
 macro nearest the registers' mean arrival at both corners, chosen among the three nearest
-tree nets of each depth. In the routed build of commit 62077f5 the mean insertion delay is
-280.1 ps at the slow corner and 170.9 ps at the fast corner, register skew 26.8 and 25.7 ps,
-and every macro clock pin lies within 20.0 and 26.1 ps of the registers' mean.
+tree nets of each depth. In stepping A's routed layout of run 2.3-R1 the mean insertion delay
+is 284.5 ps at the slow corner and 170.3 ps at the fast corner, register skew 41.0 and 32.3 ps,
+and every macro clock pin lies within 19.3 and 21.1 ps of the registers' mean.
 
 Routing
 ~~~~~~~

@@ -7,6 +7,70 @@ the run that gave it; the run records in ``runs/`` hold the runs themselves
 (``runs/README.rst``). How to rebuild each release from its commit is in the README,
 Releases, and in `Rebuilding the earlier releases`_ below.
 
+Release 2.3
+-----------
+
+Release 2.3 mends two faults of release 2.1's RTL and one of its constraints, and lays the
+design out again from the mended RTL at steppings A (``core_clk`` at 1.000 ns), B (0.962 ns)
+and C (0.926 ns). It is signed off and released on one clean build, run 2.3-R1 of commit
+259e968 (``runs/release-2.3.rst``, Closing run 2.3-R1). The targets table with run 2.3-R1's
+figures is in the README.
+
+Changes in release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A read that waited in the walker's read queue while a register write of its context reset
+  the cursor, or that was dropped from walk issue and issued again, no longer writes back a
+  cursor and stored end found from the old list: each queue entry carries a write-back bit
+  that the reset clears (Lufira-HMR design specification, List walker).
+- A read that arrives as the full prefetch queue frees a place goes into the prefetch queue,
+  not the ring, so a stream of one- and two-beat reads keeps one CplD beat per edge
+  (Lufira-HMR design specification, Bank issue and tag ring).
+- The macros' setup and hold checks carry the 10% derate as well as their delays, in both
+  modes' SDCs.
+- The RTL and bench changes are patches in ``eco/release23/`` that make applies to copies of
+  ``rtl/`` and ``tb/`` under ``build/patched/src``, which stay as release 2.1 froze them.
+  The bench patch adds the ``writeback`` test to the hazards run and the ``fullrate`` test
+  to the latency,inorder run. ``make bench-before`` shows both runs failing on release 2.1's
+  RTL.
+- Synthesis, the stepping A layout and stepping B's and C's ECO rounds are redone from the
+  mended RTL by release 2.1's scripts and settings. Floorplan, macros, pins, power grid,
+  outline and round settings are unchanged.
+- Release 2.2's make rules, ``flow/release22.mk``, are no longer part of the build. They
+  stay in the tree and run at commit 06e85e0.
+
+Closed in release 2.3
+~~~~~~~~~~~~~~~~~~~~~
+
+Figures from run 2.3-R1 on commit 259e968: the three steppings signed off with every own
+check passing and ``--release`` passing, setup +34.9, +13.4 and +12.3 ps at SS and hold
++12.4 ps at FF with the macros' checks derated; stepping B within 0.05% and stepping C within
+0.54% of stepping A's 65,690 cells over all rounds; a register write of a context during a
+walk now gives every later read of it the new cursor, and a stream of reads keeps one CplD
+beat per edge where the prefetch queue frees a place, each with a test that fails on release
+2.1's RTL; the hand-off views of the three steppings, read back; the ECO records of the
+rounds by instance, the start paths and the pictures.
+
+Open weak points
+~~~~~~~~~~~~~~~~
+
+Release 2.3 keeps release 2.1's open weak points below, with its own figures, and adds the
+first two:
+
+- No drawn mutant falls on the mended lines. Two scratch copies of the mended RTL, one that
+  clears the write-back bit only for reads not yet issued and one that also clears a read
+  pushed in the pulse cycle, each fail the ``writeback`` test (``runs/release-2.3.rst``).
+- The bench runs 12 contexts only, so the register-write case is not run with 4, and
+  ``fullrate`` covers three stream shapes, not a random stream.
+- Stepping C's margin is +12.3 ps and stepping B's +13.4 ps at SS, on the LIST macro's
+  outputs into the walker's resolve registers.
+- Sign-off's comparison of the RTL with the netlist rests 91 of its 40,900 compare points
+  (walker registers' next states) on 64 random runs of 20,000 cycles, and compares with
+  ``scan_en`` held low, as the project's own equivalence checks do.
+- Macro paths, macro power and the static drop are estimates on the typical-only macro views.
+- The walk model is small, the walker region experiment stops at placement, and the
+  mutant-21 proof reads release 2.1's RTL in ``rtl/`` and was not run on release 2.3's walker.
+
 Release 2.2 (not signed off)
 ----------------------------
 
