@@ -128,8 +128,9 @@ bench-ci: $(PATCHED_DESIGN)
 # Proofs that a mutant which no test can kill changes nothing at the block's ports: the
 # walker with a_end_q's reset value changed (survivor 21 of the --seed 3 draw), whose
 # rd_fail_chunk may differ only where the tag tracker does not read it, and the tag tracker
-# with that input masked. They run outside CI: 18 to 20 minutes on one thread, nearly all of
-# it in the walker's induction step, which tests/mutants/prove.py stops after 2,400 s.
+# with that input masked. They read release 2.1's RTL in rtl/, not the patched copies, and run
+# outside CI: 18 to 20 minutes on one thread, nearly all of it in the walker's induction step,
+# which tests/mutants/prove.py stops after 2,400 s.
 MUTANT_PROOFS := walker_a_end_reset tag_tracker_fail_chunk_mask
 MUTANT_PROOFS_BAD := walker_end_valid_stuck walker_stored_end_bit
 
