@@ -317,4 +317,5 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit 259e968 (``env -i``, empty HOME) passed in 9 min 0 s,
-with ``bench-before`` and ``bench-before-bad`` among its checks.
+with ``bench-before`` and ``bench-before-bad`` among its checks, and on a clean clone of
+commit 5488575, which adds the records and documents, in 7 min 41 s.
