@@ -55,13 +55,16 @@ Open weak points
 ~~~~~~~~~~~~~~~~
 
 Release 2.3 keeps release 2.1's open weak points below, with its own figures, and adds the
-first two:
+first three:
 
 - No drawn mutant falls on the mended lines. Two scratch copies of the mended RTL, one that
   clears the write-back bit only for reads not yet issued and one that also clears a read
   pushed in the pulse cycle, each fail the ``writeback`` test (``runs/release-2.3.rst``).
 - The bench runs 12 contexts only, so the register-write case is not run with 4, and
   ``fullrate`` covers three stream shapes, not a random stream.
+- Mutant draws other than the default (``--seed`` 5 and 9) leave eight survivors in code
+  that release 2.3 does not change, with no better tests yet (``runs/release-2.3.rst``,
+  Other mutant draws).
 - Stepping C's margin is +12.3 ps and stepping B's +13.4 ps at SS, on the LIST macro's
   outputs into the walker's resolve registers.
 - Sign-off's comparison of the RTL with the netlist rests 91 of its 40,900 compare points

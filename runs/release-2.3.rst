@@ -313,6 +313,40 @@ Not run on this build: ``make mutant-proofs``, whose proof reads release 2.1's R
 ``rtl/``, ``make model`` and the walker-region experiment, since ``make signoff`` runs none
 of them.
 
+Other mutant draws
+------------------
+
+The default draw is the one that sign-off and CI judge. Three further draws ran on run
+2.3-R1's build with ``signoff run signoff/lufira_hmr_2.toml --only lock,design,bench,mutants
+--seed N -j 4``, to see whether any mutant falls on the mended lines. One did, in the ``--seed
+3`` draw's control set (``incoming_to_head`` inverted in the prefetch entry's term), and was
+caught by the ordering run. Each draw passed its bars, but left survivors, all in code that
+release 2.3 does not change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All, control
+     - Survivors
+   * - 3
+     - 29 of 30, 20 of 20
+     - 21, the walker's ``a_end_q`` reset value, proved equivalent on release 2.1's walker
+       (``make mutant-proofs``), not on release 2.3's
+   * - 5
+     - 26 of 30 (1 proved equivalent), 19 of 20
+     - 2, ``page_low_mask`` constant bit 0; 3, ``doorbell_addr[41]`` stuck at 0 in
+       ``doorbell_long``; 5, ``payload_enable`` stuck at 1 after a global write; 12, a TX
+       slice's ``user[20]`` stuck at 0; control 100, ``context_write`` bit 62 stuck at 1 in
+       ``page_shift``
+   * - 9
+     - 28 of 30 (1 proved equivalent), 19 of 20
+     - 1, ``pd_room[8]`` stuck at 1 in ``pd_room_after``; 18, ``late_span`` clear stuck at 0;
+       control 99, ``consumed_pd[0]`` stuck at 0
+
+These survivors need better tests, which are not written: they lie outside this release's
+change, and a bench change would need another closing run.
+
 CI
 --
 

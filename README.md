@@ -68,7 +68,8 @@ Open, none of them a failing check (detail in the Lufira-HMR release notes, Open
 and in the section named):
 
 - Release 2.2's Unsupported Request answers are not in release 2.3, which drops those requests as release 2.1 does; release 2.2's metal-only ECO missed setup at every stepping and stays unreleased (`runs/release-2.2.rst`).
-- No drawn mutant falls on the mended lines; two scratch copies of the mended RTL show that the new tests catch a partial mend (`runs/release-2.3.rst`, The bench).
+- Two further mutant draws (`--seed` 5 and 9) pass their bars but leave eight survivors in code that release 2.3 does not change (completion builder, configuration, TX port, tag tracker, walker), which have no better tests yet, and `--seed` 3 leaves survivor 21 (`runs/release-2.3.rst`, Other mutant draws).
+- No mutant of the default draw falls on the mended lines; two scratch copies of the mended RTL show that the new tests catch a partial mend (`runs/release-2.3.rst`, The bench).
 - The bench runs 12 contexts only, so the register-write case is not run with 4, and `fullrate` covers three stream shapes, not a random stream (`runs/release-2.3.rst`, The bench).
 - Release 2.1's bench checks the first transfer after a requested reset against the reset before it, in the resets and credits runs; the locked bench is not mended (`runs/release-2.2.rst`, The patches and the bench).
 - Stepping C's setup margin is +12.3 ps and stepping B's +13.4 ps, on the LIST macro's outputs into the walker's resolve registers (`runs/release-2.3.rst`, Closing run 2.3-R1).
